@@ -409,18 +409,35 @@ FLAT = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_LEFS='$(LEFS)' FLAT_LIBS_SS=
 	FLAT_PARTITION_SPEF='SS $(PORT_VIEWS)/ofa_port_SS.spef FF $(PORT_VIEWS)/ofa_port_FF.spef' \
 	$(PLACE_ROUTE) -threads $(THREADS) -exit
 FLAT_INPUTS = $(TOP_FINAL).odb $(TOP_FINAL)_SS.spef $(TOP_FINAL)_FF.spef $(PORT_FINAL).odb \
-	tests/flat/read_flat.tcl tests/flat/flat.sdc
+	$(PORT_VIEWS)/ofa_port_SS.spef $(PORT_VIEWS)/ofa_port_FF.spef tests/flat/read_flat.tcl tests/flat/flat.sdc
 
+# a failing report is left as .new, so that the next call times the levels again
 $(BUILD)/flat/%.txt: $(FLAT_INPUTS) tests/flat/%.tcl
 	mkdir -p $(@D)
-	rm -f $@
+	rm -f $@ $@.new
 	for corner in SS FF; do \
-	  FLAT_CORNER=$$corner FLAT_REPORT=$@ $(FLAT) tests/flat/$*.tcl > $(@D)/$*_$$corner.log 2>&1 || status=1; \
-	done; cat $@; exit $${status:-0}
+	  FLAT_CORNER=$$corner FLAT_REPORT=$@.new $(FLAT) tests/flat/$*.tcl > $(@D)/$*_$$corner.log 2>&1 || status=1; \
+	done; cat $@.new; [ -z "$${status:-}" ] && mv $@.new $@
 
 flat-timing: $(BUILD)/flat/timing.txt
 flat-clocks: $(BUILD)/flat/clocks.txt
 .PHONY: flat-timing flat-clocks
+
+# clock insertion from the partition's own clk_core pin, on its routed database and the parasitics of
+# its views, one corner a session; the check runs on every call and remakes none of its inputs
+PARTITION_CLOCKS = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) PARTITION_LEFS='$(LEFS)' \
+	PARTITION_LIBS_SS='$(call corner_libs,SS)' PARTITION_LIBS_FF='$(call corner_libs,FF)' \
+	PARTITION_SDC=constraints/ofa_port/func.sdc $(PLACE_ROUTE) -threads $(THREADS) -exit
+
+partition-clocks:
+	mkdir -p $(BUILD)/partition
+	rm -f $(BUILD)/partition/clocks.txt
+	for corner in SS FF; do \
+	  PARTITION_CORNER=$$corner PARTITION_REPORT=$(BUILD)/partition/clocks.txt PARTITION_DB=$(PORT_FINAL).odb \
+	  PARTITION_SPEF='SS $(PORT_VIEWS)/ofa_port_SS.spef FF $(PORT_VIEWS)/ofa_port_FF.spef' $(PARTITION_CLOCKS) \
+	    tests/partition/clocks.tcl > $(BUILD)/partition/clocks_$$corner.log 2>&1 || status=1; \
+	done; cat $(BUILD)/partition/clocks.txt; exit $${status:-0}
+.PHONY: partition-clocks
 
 # both levels through placement
 all: final-ofa_port views place-ofa_top
@@ -463,7 +480,7 @@ signoff: handoff sources-ofa_port signoff/ofa_top.sources.toml
 	status=0; \
 	signoff run signoff/ofa_port.toml --out $(SIGNOFF_OUT)/ofa_port || status=1; \
 	signoff run signoff/ofa_top.toml --out $(SIGNOFF_OUT)/ofa_top || status=1; \
-	for target in tests scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing flat-clocks; do \
+	for target in tests scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing flat-clocks partition-clocks; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -1401,19 +1401,18 @@ The outline is derived from the measured areas by these rules.
      - 4
    * - Partition cells
      - 27,000
-     - 25,287 synthesized and 28,075 placed, fill and taps aside (run record
-       Sign-off of the partition)
+     - 25,495 synthesized and 28,058 placed, fill and taps aside (frozen RTL,
+       clean sign-off run of run record Sign-off at RTL freeze)
    * - ``A_p`` (um2)
      - 3,412
-     - 4,131.2 placed, 57.1% of a 7,295.3 um2 core by sign-off's count
-       (run record Sign-off of the partition)
+     - 4,154.0 placed, 56.9% of a 7,295.3 um2 core by sign-off's count (same
+       run)
    * - Top cells
      - 15,000 (20,000 to 25,000 from the register list)
-     - 36,421 synthesized with clock gates (sign-off size check, run record
-       Top size with inferred clock gates)
+     - 36,344 synthesized with clock gates (sign-off size check of the same run)
    * - ``A_t`` (um2)
      - 4,500
-     - 9,877.5 placed and routed (sign-off partial run of the routed top)
+     - 9,380.8 placed and routed (sign-off of the same run)
    * - ``W_p`` x ``H_p`` (um)
      - 74 x 95
      - 84.024 x 95.85, core 79.704 x 91.53 (routed partition, run record
@@ -1428,7 +1427,12 @@ The outline is derived from the measured areas by these rules.
 The register list of the top (counters, lane and SRAM registers, egress
 stages and the prefetch queue of `Throughput`_) already pointed to a top larger
 than the 15,000 cells first planned. The top is counted at synthesis and its
-planned size corrected, never padded or cut.
+planned size corrected, never padded or cut. The planned size of the top is
+therefore corrected to its measured count of 36,344 cells, and the block to
+4 x 25,495 + 36,344 = 138,324 cells against the first plan of about 123,000.
+The sign-off limits keep the first plan and bound each level at a ceiling of
+1.5 times twice its planned count, 81,000 cells for a partition and 45,000 for
+the top.
 
 
 Clock tree

@@ -1,4 +1,4 @@
-include = ["signoff/ofa_top.limits.toml", "signoff/ofa_top.sources.toml"]
+include = ["signoff/ofa_top.limits.toml", "signoff/ofa_top.sources.toml", "signoff/ofa_top.common.toml"]
 design = "design.json"
 patience = 3
 
@@ -6,16 +6,6 @@ patience = 3
 synth = "build/ofa_top/synth/netlist.v"
 def = "build/ofa_top/final/ofa_top.def"
 gds = "build/ofa_top/final/ofa_top.gds"
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ofa_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ofa_top/shift.sdc"]
 
 # Macros
 
@@ -29,87 +19,12 @@ lef = "build/ofa_port/views/ofa_port.lef"
 gds = "build/ofa_port/final/ofa_port.gds"
 lib = { slow = "build/ofa_port/views/ofa_port_SS.lib", typical = "build/ofa_port/views/ofa_port_TT.lib", fast = "build/ofa_port/views/ofa_port_FF.lib" }
 
-# Port budgets of this level
+# Faults
 
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "ring_out*"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10.0
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "test_mode"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "clk_*"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "*_clk"
-modes = ["func"]
-load_ff = 4.0
-
-# Scan
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
-
-[[inserted]]
-hold = { test_mode = 0 }
-ports = ["test_mode"]
-stage = "layout"
-reason = "the clock gates that synthesis infers take test_mode on their test enable once the flops are swapped for scan flops, so that scan shift clocks every flop"
-
-# Coverage
-
-[[coverage.exclude]]
-module = "ofa_packer"
-text = ["queue_trib_next[4 * entry +: 4] = entry + 1 < queue_count"]
-reason = "with N_TRIB = 4 a write lane serves two tributaries, which together take at most 16 bytes a cycle, so at most one word waits and queue_count never reaches the 2 that entry 0 needs"
-
-# Clock-domain crossings
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous and reaches only the reset synchronizers of CLK_CORE and CLK_RING"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_bridge.request_level", "u_ring_bridge.acknowledge_level"]
-reason = "the register ring's request and acknowledge levels cross between CLK_RING and CLK_CORE through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_bridge.held_write", "u_ring_bridge.held_address", "u_ring_bridge.held_wdata", "u_regs.bus_status", "u_regs.bus_rdata"]
-reason = "a request's direction, address and data, and its reply's status and data, stay stable while the level that announces them crosses, and are taken only on the synchronized level"
+# the layouts are held as built, so that the copy times them and rebuilds nothing
+[[fault]]
+name = "slow_clock_leaf_flat"
+build = "tclsh tests/faults/slow_clock_leaf.tcl"
+command = "make BUILD=build -o build/ofa_top/final/ofa_top.odb -o build/ofa_top/final/ofa_top_SS.spef -o build/ofa_top/final/ofa_top_FF.spef -o build/ofa_port/final/ofa_port.odb flat-clocks"
+says = "ps over 80 ps"
+needs = ["build/ofa_port/final/ofa_port.v", "build/ofa_port/views/ofa_port_SS.spef", "build/ofa_port/views/ofa_port_FF.spef", "build/ofa_top/final/ofa_top.v", "build/ofa_top/final/ofa_top_SS.spef", "build/ofa_top/final/ofa_top_FF.spef"]

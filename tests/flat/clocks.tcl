@@ -1,7 +1,7 @@
 # clock insertion from the block pin clk_core to every register of both levels at one corner, read
-# flat, and the skew over all of them: a register's latency is taken midway between its early and
-# late arrival, and the flops that make the divided clocks, at the root of those trees, are left out;
-# the SRAMs' clock pins count as registers of the CLK_CORE tree
+# flat, and the skew over all of them and within each partition copy: a register's latency is taken
+# midway between its early and late arrival, and the flops that make the divided clocks, at the root
+# of those trees, are left out; the SRAMs' clock pins count as registers of the CLK_CORE tree
 
 source $::env(OFA_ROOT)/tests/flat/read_flat.tcl
 
@@ -49,6 +49,31 @@ foreach key [lsort [dict keys $latencies]] {
   }
   lappend all {*}$values
 }
+
+# skew within each partition copy, CORE and divided registers together
+set partition_limit 80.0
+set partitions [lsearch -all -inline -not [lsort -unique [lmap key [dict keys $latencies] {lindex $key 0}]] top]
+if {[llength $partitions] != 4} {
+  error "flat: registers of [llength $partitions] partitions found, not 4"
+}
+puts $out [format "%-2s %-8s %9s %6s %6s  %s" $::corner level registers skew limit "earliest, latest"]
+foreach partition $partitions {
+  set values {}
+  dict for {key group} $latencies {
+    if {[lindex $key 0] eq $partition} { lappend values {*}$group }
+  }
+  set values [lsort -real -index 0 $values]
+  set earliest [lindex $values 0]
+  set latest [lindex $values end]
+  set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  puts $out [format "%-2s %-8s %9d %6.1f %6.0f  %s (%.1f), %s (%.1f)" $::corner $partition [llength $values] \
+    $spread $partition_limit [lindex $earliest 2] [lindex $earliest 0] [lindex $latest 2] [lindex $latest 0]]
+  if {$spread > $partition_limit} {
+    lappend faults [format "%s skew %.1f ps over %.0f ps from %s to %s" $partition $spread $partition_limit \
+      [lindex $earliest 2] [lindex $latest 2]]
+  }
+}
+
 set all [lsort -real -index 0 $all]
 set skew [expr {[lindex $all end 0] - [lindex $all 0 0]}]
 puts $out [format "%-2s skew over every CLK_CORE, CLK_D2 and CLK_D4 register of both levels: %.1f ps (%s to %s)" \
