@@ -36,3 +36,5 @@ record beside this table.
    "ofa_top_closure", "ofa_top", "post-route repair at RTL freeze, router's reading", "", "0", "+10.1", "0", "0", "538 hold buffers"
    "signoff_freeze", "ofa_port", "whole sign-off at RTL freeze, SIGNOFF PASS", "+49.3", "0", "+11.1", "0", "0", "4154"
    "signoff_freeze", "ofa_top", "whole sign-off at RTL freeze, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_0_1", "ofa_port", "make signoff in a clean clone, SIGNOFF PASS", "+49.3", "0", "+11.1", "0", "0", "4154"
+   "release_1_0_1", "ofa_top", "make signoff in a clean clone, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
