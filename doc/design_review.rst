@@ -403,3 +403,79 @@ The following cases were worked through and held.
 * A bad CRC on a plain value with ``II = DI`` that did not change shows no
   pattern in either byte, so the Cm is kept, as the specification states
   (by reading only, see R29).
+
+
+Review of the release 1.1 change
+--------------------------------
+
+The functional ECO of release 1.1 (section Release 1.1 change of the
+specification), which drops a tributary's Cm synchronization at a change of its
+slot set and while it is disabled, was reviewed from the specification, the
+interface specification and the RTL patch alone. It answers R24. The review
+found one defect, fixed in the patch before the layout's ECO, and asked for the
+specification to state the crossings, the reset and scan of the new flops and
+the timing on which the decoder's stage ahead relies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R32
+     - high
+     - The change itself, against R24. A tributary whose slots the table copy
+       moves keeps its Cm, and a new mapper that steps in every multiframe is
+       decoded against the old Cm.
+     - The tributary loses its synchronization at the copy that changes its
+       slot set and while ``TRIB_ENABLE[t]`` is clear, carries no data until a
+       plain JC of the new signal, and shows the flag as ``CM_SYNC``, bit 15 of
+       ``CM[t]``.
+     - resync run (bench record of release 1.1)
+   * - R33
+     - medium
+     - A step JC decoded on the edge at which a disable reaches the decoder is
+       dropped, but the sticky decision uses the flag from before the loss, so
+       ``CM_REJECT_STICKY[t]`` stays clear although the Cm stayed 0.
+     - Fixed in the patch. The loss also marks a JC that is not a plain value
+       as rejected.
+     - none at the pins. The edge cannot be aimed at from the ring, so the
+       fix rests on reading and on the equivalence of the layout with the
+       patched RTL.
+   * - R34
+     - question
+     - Whether the clear in ``ofa_gmp`` acts in the cycle after the copy of the
+       same table, or a multiframe late, and whether any lane of that cycle is
+       marked as data with the old Cm.
+     - None needed. ``trib_changed`` is the compare registered in the copy's
+       cycle and ``mf_start`` follows the copy, and the lanes of that cycle are
+       stuff. The specification now says so.
+     - resync run (moved slot set, no word in the first multiframe)
+   * - R35
+     - question
+     - The RTL model of the divided clocks lets a CLK_D2 flop take the value
+       that a CORE flop takes on the same edge, where hardware takes the old
+       one. A crossing that ends a hold on ``d2_enable`` would then behave
+       differently in RTL simulation and in silicon.
+     - ``changed_hold`` ends on the decoder's flag, which is correct in either
+       order. The property of the clock model stands for the released
+       crossings and is listed as open.
+     - gatesim of the sign-off command on the changed layout's netlist
+   * - R36
+     - low
+     - The new flops had no reset and are not scan flops, against the
+       specification's sections Resets and Scan.
+     - ``changed_hold`` takes ``rst_core``. The scan exception, and its cost in
+       coverage, is stated in the sections Scan and Release 1.1 change.
+     - four-state run
+   * - R37
+     - remark
+     - The stage ahead of the decode is not cleared by a loss, which is safe
+       only because of the frame timing, and the crossing section claimed one
+       rule for every crossing.
+     - The specification states both (sections Release 1.1 change and Crossings
+       between CORE and the divided clocks).
+     - none, by reading

@@ -567,7 +567,9 @@ counts in ``TRIB_LEVEL``.
      - ``CM[t]``
      - ro
      - [13:0] Cm used by the demapper in this multiframe, 0 while OMFI is not
-       locked or the tributary is disabled
+       locked or the tributary is disabled, and in a multiframe at whose start
+       the tributary was not synchronized. [15] ``CM_SYNC``, tributary
+       synchronized to its Cm (release 1.1; 0 in release 1.0.1)
      - 0
    * - 0x40 + s
      - ``SLOT_TABLE[s]``, s = 0 to 79
@@ -584,6 +586,22 @@ the specification describes in section Justification control and Cm.
 still leaves the tributary's Cm unchanged. That is a bad CRC without a byte
 decision, a step that matches no pattern, or a step before the tributary's Cm
 is synchronized by a plain value.
+
+``CM_SYNC``, bit 15 of ``CM[t]``, is set by the first JC of the tributary with a good CRC and
+``II = DI`` (a plain value). It is cleared while OMFI is not locked, while
+``TRIB_ENABLE[t]`` is clear, and at a multiframe start at which the copy of the
+multiplex table changes the tributary's slot set. ``CM[t]`` reads 0 in a
+multiframe in which the tributary carries no data because it was not
+synchronized at the multiframe's start. That is the first multiframe after a
+change of its slot set and every multiframe up to the one that follows its
+first plain value after the change, after OMFI lock or after the enable.
+The bit is read from the synchronized flag when the read reaches the
+partition, one CORE cycle after the Cm field is sampled. Release 1.0.1 and
+earlier read bit 15 as 0, keep the tributary synchronized across a change of
+its slot set and a disable, and give ``CM[t]`` the Cm of the old signal in the
+multiframe after the change. The flag sits in ``CM[t]`` because the top, which
+release 1.1 leaves unchanged, forwards to a partition only the offsets 0x00 to
+0x07, ``0x20 + t`` and ``0x40 + s``.
 
 A sticky bit is set by its event. ``OOF seen`` follows a change from IF to
 OOF, ``LOF seen`` a declared LOF, ``SM BIP error`` and ``PM BIP error`` a
@@ -618,10 +636,14 @@ Where requests meet
      - The shadow changes at once. The whole shadow becomes active at the next
        multiframe start, and a write in the very cycle of that copy waits for
        the following one. A tributary whose slot set changes loses its partial
-       word at that start, and up to one multiframe of its words can be wrong.
+       word and its Cm synchronization at that start. It carries no data until
+       the multiframe start that follows its first plain JC from its highest
+       slot in the new table, which is one multiframe later at the earliest.
        Other tributaries are not affected. Entries written on both sides of a
        multiframe start take effect one multiframe apart, so a change that
-       must be atomic is made with the tributaries disabled.
+       must be atomic is made with the tributaries disabled. In release 1.0.1
+       and earlier the tributary keeps its Cm, and up to one multiframe of its
+       words can be wrong.
    * - ``div_sync`` during traffic
      - The divided clocks are realigned by stretching. No word is lost,
        repeated or changed on any port or crossing, and the egress and
@@ -641,15 +663,23 @@ Where requests meet
    * - Enabling a tributary (bit from 0 to 1)
      - Its read and write pointers and level are cleared, and the
        partition's packer holds no partial word for it. Its data starts at the
-       first multiframe start after the enable at which a good JC has been
-       received for it since OMFI lock.
+       multiframe start that follows its first JC with a good CRC and
+       ``II = DI`` taken after the enable. In release 1.0.1 and earlier it
+       starts at the first multiframe start after the enable at which a good
+       JC has been received for it since OMFI lock.
    * - Disabling a tributary (bit from 1 to 0)
      - The words in its ring are discarded and its pointers and level cleared.
        Words already read from the ring, in the prefetch queue or the output
        register, still leave on the egress. Words of it still on their way
-       from the partition are discarded without being counted.
+       from the partition are discarded without being counted. Its Cm
+       synchronization is cleared and stays clear while the bit is 0.
    * - Writing a ``TRIB_ENABLE`` bit with its current value
      - No effect.
+   * - A loss of Cm synchronization (OMFI lock lost, ``TRIB_ENABLE[t]``
+       clear or a change of the slot set) and a JC decode of the same
+       tributary on one CLK_D2 edge
+     - The loss wins. The JC is dropped and its sticky bits are set as for a
+       tributary that is not synchronized.
    * - Overlapping rings
      - Not checked. A tributary's writes can overwrite words of another
        tributary, which are then read out as stored. Levels and counters stay

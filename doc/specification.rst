@@ -395,9 +395,13 @@ ED 80 97, and for Cm = 7,600 they are 76 C0 CD.
 A tributary's JC is taken only from the overhead of its highest-numbered slot
 in the active table (the last allocated slot, ITU-T G.709, clause 19.3.7), and
 only while OMFI is locked. The demapper keeps for each tributary ``cm_next``,
-the Cm decoded from the last JC, and a synchronized flag. Both are cleared
-while OMFI is not locked. The Cm decoded in multiframe ``i-1`` applies to
-multiframe ``i``, and a Cm above 15,200 is used as 15,200.
+the Cm decoded from the last JC, and a synchronized flag, which ``CM_SYNC``
+(bit 15 of the register ``CM[t]``) shows. The tributary loses its synchronization, which clears both, while OMFI
+is not locked, while ``TRIB_ENABLE[t]`` is clear, and at a multiframe start at
+which the copy of the multiplex table changes its slot set (section
+`Multiplex table`_). A tributary that is not synchronized therefore has
+``cm_next`` 0. The Cm decoded in multiframe ``i-1`` applies to multiframe
+``i``, and a Cm above 15,200 is used as 15,200.
 
 A mapper signals a Cm that does not change, or changes by more than two, as a
 plain value with ``II = DI``. It signals a step of one or two by sending the Cm
@@ -445,8 +449,8 @@ The demapper decodes a JC against ``E = cm_next`` of its tributary as follows.
   -1 and -2 for ``DI = 1``). On a match ``cm_next`` becomes ``E`` plus the
   step, modulo 2^14. Without a match ``cm_next`` keeps its value.
 * Good CRC and ``II != DI``, not synchronized: the step is not decoded and
-  ``cm_next`` keeps its value, 0 after OMFI lock. The tributary is synchronized
-  by its first good JC with ``II = DI``.
+  ``cm_next`` stays 0. The tributary is synchronized by its first good JC with
+  ``II = DI``.
 * Bad CRC: ``JC_CRC_STICKY[t]`` is set. A synchronized tributary then takes
   the byte decision of Annex D, clause D.3. JC1 is valid for a step when
   ``R[13:6] xor E[13:6]`` equals bits 13 to 6 of that step's mask. JC2 is
@@ -463,6 +467,12 @@ carried an unchanged plain value shows no pattern in either byte, so
 ``cm_next`` keeps the right value. A bad CRC in one byte of a step still
 applies the step from the other byte, while errors in both bytes lose it, and
 the tributary's words are then wrong until the mapper's next plain value.
+
+The JCs of a disabled tributary are still taken and set ``JC_CRC_STICKY[t]``
+and ``CM_REJECT_STICKY[t]`` as for a tributary that is not synchronized, but
+the tributary stays unsynchronized with ``cm_next`` 0 until ``TRIB_ENABLE[t]``
+is set again. When a loss of synchronization and a JC decode fall on the same
+CLK_D2 edge, the loss wins and the JC is dropped.
 
 The Recommendation also describes a hunt (Figures D.7 and D.8) by which a sink
 that is not synchronized resolves two consecutive steps without a plain value.
@@ -490,17 +500,18 @@ tributary (when ``M_t`` is 1), and every tributary's accumulator takes all of
 its words of an input word in one CORE cycle.
 
 ``Cm_t`` is sampled from ``cm_next`` at each multiframe start, in the cycle in
-which the active table is copied from the shadow, and it is 0 (all stuff) while
-OMFI is not locked or the tributary is disabled. A JC is taken only for a slot
-that the active table allocates, and the active table changes only at a
-multiframe start. Data of a tributary therefore starts at the first multiframe
-start after OMFI lock at which a good JC with ``II = DI`` has been received
-for it. After reset
-the active table is empty. With the table written before lock, the first
-multiframe start after lock copies it, the multiframe that follows carries the
-JC, and data starts at the second multiframe start after lock. With the table
-written after lock and after that first multiframe start, one more multiframe
-passes.
+which the active table is copied from the shadow. It is 0 (all stuff) while
+OMFI is not locked or the tributary is disabled, for a tributary that is not
+synchronized, and in the multiframe that begins with a change of the
+tributary's slot set. A JC is taken only for a slot that the active table
+allocates, and the active table changes only at a multiframe start. Data of a
+tributary therefore starts at the multiframe start that follows its first good
+JC with ``II = DI`` after OMFI lock, after ``TRIB_ENABLE[t]`` is set or after a
+change of its slot set. After reset the active table is empty. With the table
+written before lock, the first multiframe start after lock copies it, the
+multiframe that follows carries the JC, and data starts at the second
+multiframe start after lock. With the table written after lock and after that
+first multiframe start, one more multiframe passes.
 
 
 Packing
@@ -527,13 +538,24 @@ shadow is copied to the active table, so a change takes effect at a multiframe
 boundary. A write in the very cycle of the copy is not included in it and
 takes effect at the next multiframe start.
 
-In the first multiframe after a change, a tributary whose slot set changed uses
-the Cm taken for it during the previous multiframe, from its highest slot in the
-old table, or its last Cm if the old table gave it no slot. Up to one multiframe
-of that tributary's words can therefore be wrong, or longer where the signal on
-its new slots signals Cm steps only (section `Known limitations`_). Tributaries whose slot set did
-not change are not affected. A slot allocated to a tributary number of
-``N_TRIB`` or more belongs to no tributary, and its bytes are discarded.
+A tributary whose slot set the copy changes (a slot allocated to it in one
+table and not in the other) loses its Cm synchronization at that multiframe
+start. Its Cm for the multiframe that begins there is 0, so it carries no data
+in its first multiframe under the new table. The Cm decoded during the previous
+multiframe from its highest slot in the old table is dropped, even when it was
+a plain value. The tributary is synchronized again by its first good JC with
+``II = DI`` taken from its highest slot in the new table, and its data starts at
+the multiframe start that follows that JC. With the table changed at the start
+of multiframe ``k`` and a plain JC received in multiframe ``k``, the tributary
+carries data again from multiframe ``k+1``, with the new Cm. A new mapper that
+signals a step in every multiframe after the change leaves the tributary
+unsynchronized and without data until its first plain value, and each of those
+JCs sets ``CM_REJECT_STICKY[t]``. Tributaries whose slot set did not change keep
+their synchronization and Cm. Release 1.0.1 and earlier keep the Cm of a
+tributary whose slot set changes (section `Release 1.1 change`_).
+
+A slot allocated to a tributary number of ``N_TRIB`` or more belongs to no
+tributary, and its bytes are discarded.
 
 
 Buffers and egress
@@ -609,6 +631,15 @@ CORE, D2 and D4 share edges, and every crossing follows one rule.
   ``hold <= event | (hold & ~dX_enable)``.
 * An event from D2 or D4 to CORE becomes a single CORE pulse,
   ``pulse = event_level & dX_enable``.
+
+Release 1.1 adds three crossings (section `Release 1.1 change`_). The
+``TRIB_ENABLE`` level reaches the CLK_D2 decoder from the CORE register
+``trib_enable_q`` under the first rule. A slot set change reaches it through
+``changed_hold``, a CORE register that holds the event until the decoder's
+synchronized flag reads clear on CORE, which ends the hold after the decoder
+has taken it in either order of a shared edge. That flag, a D2 level, is read
+on CORE for the hold and for ``CM[t]`` as a plain single-cycle path. All three
+are timed as single-cycle paths, with no exception.
 
 A row is 255 words, an odd number, so row starts fall on both CLK_D2 phases. A
 one-cycle CORE strobe per row would be missed by CLK_D2 in two rows of every
@@ -1495,7 +1526,8 @@ Synthesis inserts the top's clock gates from register load enables (section
 Scan
 ----
 
-Every flop but the reset synchronizers is a scan flop. A partition has 4
+Every flop but the reset synchronizers and the ``N_TRIB`` flops that the
+release 1.1 ECO adds (section `Release 1.1 change`_) is a scan flop. A partition has 4
 chains and the top 6 CORE chains and 1 RING chain, 23 in all, on
 ``scan_in[22:0]`` and ``scan_out[22:0]`` (interface specification, section
 Ports). Chains are split by clock (CORE with the dividers bypassed, RING),
@@ -1510,25 +1542,108 @@ RTL freeze
 The RTL is frozen at commit ecdd6e5, which added the Cm step decoder after the
 review of the specification's Cm rules. Coverage of both levels runs in CI from
 that commit on. A later change of the RTL names in its commit the report, review
-finding or failing test that calls for it.
+finding or failing test that calls for it. Release 1.1 changes the RTL only by
+the functional ECO patch ``eco/rtl.patch`` of the partition, which the build
+applies to a copy of the frozen sources.
+
+
+Release 1.1 change
+------------------
+
+Release 1.1 changes the Cm synchronization of a tributary whose slot set
+changes or that is disabled. Release 1.0.1 and earlier keep such a tributary
+synchronized (design review, item R24), so a new mapper on its slots is decoded
+against the old Cm until its first plain value, and up to one multiframe of its
+words, or more while the new mapper signals steps, can be wrong. From release
+1.1 on, the tributary loses its synchronization, exactly as while OMFI is not
+locked, and carries no data until a plain value of the new signal has been
+received. A plain JC is one with a good CRC and ``II = DI``.
+
+.. list-table:: Loss of Cm synchronization
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Cause
+     - Tributaries and duration
+     - Data again from
+   * - OMFI not locked (also in release 1.0.1)
+     - all, while OMFI is not locked
+     - the multiframe start after its first plain JC after lock
+   * - ``TRIB_ENABLE[t]`` clear
+     - ``t``, while the bit is clear
+     - the multiframe start after its first plain JC taken after the enable
+   * - Copy of the multiplex table that changes the slot set of ``t``
+     - ``t``, at that multiframe start
+     - the multiframe start after its first plain JC from its highest slot in
+       the new table
+
+A loss of OMFI lock clears every tributary as before, and a table change at the
+same time adds nothing. No copy is made while OMFI is not locked, so a shadow
+table written meanwhile is copied at the first multiframe start after lock.
+That copy clears the tributaries whose slot set it changes, including one that a
+JC received after the lock has already synchronized.
+
+A table written during multiframe ``k-1`` is copied at the start of multiframe
+``k``. The JC of multiframe ``k-1`` is still taken from the tributary's highest
+slot in the old table and decoded, and its result is dropped at the start of
+``k``, even when it was a plain value. The JCs of multiframe ``k`` are taken
+from the new table. The first of them follows the overhead of row 4 of the
+multiframe's first frame, long after the loss has reached the decoder.
+
+``CM_SYNC``, bit 15 of the register ``CM[t]``, shows the tributary's
+synchronized flag, and the Cm field of ``CM[t]`` reads 0 in every multiframe at
+whose start the tributary was not synchronized, the first multiframe after a
+change of its slot set included. Release 1.0.1 and earlier read the bit as 0.
+The flag is kept in a register that the top already forwards to the partition,
+since the top is unchanged in release 1.1.
+
+``ofa_gmp`` clears the Cm and the accumulator of a tributary whose slot set
+changed in the CORE cycle after the copy (``mf_start`` with ``trib_changed``,
+the compare of the tables just copied), marks none of its lanes as data and
+reads its Cm as 0 in that cycle. This gives the same result as a sampled Cm of
+0 and keeps the compare of the two tables off the sampling path. The copy's
+one-cycle flag reaches ``ofa_oh_proc`` through ``changed_hold``, a CORE register
+per tributary that holds it until the tributary's synchronized flag reads clear
+on CORE (section `Crossings between CORE and the divided clocks`_). The hold
+ends after the decoder has taken the loss in either order of a shared CORE and
+CLK_D2 edge, where a hold that ends on ``d2_enable`` would depend on that
+order. ``TRIB_ENABLE`` reaches the decoder from the CORE register
+``trib_enable_q``, which a ring write changes at most once per ring frame. A JC
+decoded on an edge at which the tributary is lost, by a disable or a table
+change, is dropped and sets ``CM_REJECT_STICKY[t]`` unless it is a plain value,
+as for a tributary that is not synchronized.
+
+The decoder's stage ahead of the decode (the expected Cm and synchronized flag
+of the tributary whose JC is taken) is not cleared by a loss. It needs no clear
+because of the frame timing: the last JC of the old table, from slot 79 in
+frame 79, is decoded about 250 words before the multiframe start, and the first
+JC of the new table follows the overhead of row 4 of frame 0, long after the
+loss.
+
+The change adds ``N_TRIB`` flops (four) to the partition and no port. The ECO
+places them as plain flops outside the scan chains, so that the chains and their
+lengths stay those of the released layout. Scan therefore does not load or
+observe them, and ATPG must take them as sequential state, which lowers the
+scan coverage of the decoder's clear logic. They take ``rst_core`` as a
+synchronous reset, as every other flop does. A new layout of the partition
+would make them scan flops.
 
 
 Known limitations
 -----------------
 
-A tributary stays synchronized when its slot set changes or it is disabled, so a
-new signal on its slots is decoded against the Cm of the old one until its first
-plain value. A mapper sends a plain value in every multiframe in which Cm does
-not change, so the words of that tributary can be wrong for longer than the one
-multiframe of section `Multiplex table`_ only while the new mapper changes Cm in
-every multiframe. Each such JC sets ``CM_REJECT_STICKY``.
+In release 1.0.1 and earlier a tributary stays synchronized when its slot set
+changes or it is disabled (design review, item R24), so a new signal on its
+slots is decoded against the Cm of the old one until its first plain value.
+Release 1.1 removes this limitation (section `Release 1.1 change`_).
 
 A tributary's Cm is synchronized only by a JC with a good CRC and ``II = DI``.
-Steps that arrive before it, from OMFI lock onwards, are not decoded, and the
-hunt of ITU-T G.709, Annex D, clause D.3 (Figures D.7 and D.8), which resolves
-two consecutive steps, is not implemented. A mapper that signals a step in every
-multiframe from lock onwards is therefore never synchronized, and the
-tributary carries no data. Any multiframe without a step ends the wait.
+Steps that arrive before it, from OMFI lock, from the tributary's enable or
+from a change of its slot set onwards, are not decoded, and the hunt of ITU-T
+G.709, Annex D, clause D.3 (Figures D.7 and D.8), which resolves two
+consecutive steps, is not implemented. A mapper that signals a step in every
+multiframe from then on therefore never synchronizes the tributary, which
+carries no data. Any multiframe without a step ends the wait.
 
 
 Sources
