@@ -1,0 +1,151 @@
+Testbench for Cm resynchronization (release 1.1)
+================================================
+
+Release 1.1 makes a tributary lose its Cm synchronization when a multiframe start changes its slot
+set and while it is disabled, and shows the synchronized flag as CM_SYNC, bit 15 of ``CM[t]``. The reference
+model, the case generator and the testbench follow it in ``eco/bench.patch``, which applies with
+``patch -p1`` to a copy of the repository beside ``eco/rtl.patch``. The model clears ``cm_next`` and
+the synchronized flag of a tributary whose slot set differs between the active and the shadow table
+at the multiframe start, before Cm is sampled, and holds a disabled tributary unsynchronized while
+its JCs still set the sticky bits. The bench runs from the repository root and reads its cases from
+``tests/cases``, or from the folder that ``+cases=`` names, so that a run of a patched copy in the
+build folder reads the patched cases. ``designs/ofa_port_eco.json`` adds ``+cases=build/eco/src/tests/cases``
+to every run. Without it the multiframe run of the patched copy read the old case and failed::
+
+   ERROR 157265.4 ns: port 1 tributary 0: 9375 words left the egress, the model gives 9687
+
+The new run ``resync`` gives each port one way of losing the Cm. Port 0 moves two slots from
+tributary 1 to tributary 3 at multiframe 2, with the table written before the plain JCs of their old
+highest slots. Port 1 disables tributaries 0, 1 and 3 in a frame of multiframe 1 in which none of
+them completes a word, takes a step JC of tributary 0 and a plain JC of tributary 1 while they are
+disabled, enables all three before the end of that multiframe, and then takes a step JC of tributary
+3. Port 2 gives tributary 2 a new slot at multiframe 1, while the JC before the change announced
+12,000 and the new mapper runs at 9,000 and steps in multiframes 1 and 2. Port 3 writes the table
+after the plain JC of tributary 2 from its old highest slot 74, gives it a new highest slot and
+takes a low slot from tributary 3. Every egress word of every tributary is compared with the
+model's, and every CM with its CM_SYNC bit, CM_REJECT_STICKY and JC_CRC_STICKY are read after each
+multiframe start. The CM registers are also read while port 1 is disabled, after the plain JC taken
+while it was disabled, and while port 2 steps. The run is 258 frames long and took 7.5 s of processor time in Verilator, which brings the
+twelve runs of the sign-off bench to 43.7 s, over the 40 s that the sign-off command aims at.
+
+Two existing cases change. In ``multiframe`` the tributaries 0 and 2 of port 1, whose slot sets
+change at multiframe 2, carry no data in the three frames of that multiframe that the run sends, and
+their CM reads 0. ``registers`` also reads ``CM[0]`` with its CM_SYNC bit after reset.
+``gen_cases.py`` regenerates ``multiframe.hex`` and writes ``resync.hex``, and leaves the other and leaves the other
+thirteen byte for byte as they were. It takes 1 min 42 s for all cases (26 s for ``resync``), so the
+patch carries the case files.
+
+Results
+-------
+
+Each run was built in Verilator as the sign-off command builds the bench and started from the root
+of the copy::
+
+   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     -Wno-TIMESCALEMOD --top-module ofa_top_tb -Itb --Mdir OBJ \
+     -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+     -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+     rtl/common/*.v rtl/port/*.v rtl/top/*.v tb/fakeram_256x128.v tb/ofa_bench_pkg.sv \
+     tb/ofa_top_tb.sv -o ofa_tb
+   OBJ/ofa_tb +test=NAME +period_ns=1.0
+
+The runs of ``designs/ofa_port_eco.json`` were repeated the same way from a root holding the
+unpatched cases and a patched copy in ``build/eco/src``. ``resync``, ``multiframe`` and
+``registers`` also ran in the simulator, ``tools/simulate.sh LIST ofa_top_tb LOG +test=NAME
++period_ns=1.0``, with the same verdicts.
+
+A first version of the change put CM_SYNC in a new partition register at 0x08, which the top,
+unchanged in release 1.1, does not forward (it decodes partition addresses 0x00 to 0x07, 0x20
+onwards and 0x40 onwards). The change moved the flag into bit 15 of ``CM[t]``, and the bench follows
+it. On the patched RTL every one of the twelve runs passed, and ``resync`` passed on four more seeds
+(``+seed=2`` to 5). On the frozen RTL ``resync`` failed with 43 errors on every port and
+``multiframe`` with 4. The table gives each port's first failures on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Case
+     - Frozen RTL
+     - Patched RTL
+   * - resync, port 0 (slots moved)
+     - FAIL: ``port 0 after multiframe start 1 (frame 15), bit 15 of CM[t] reads 00, the model gives
+       0f``, then ``port 0 tributary 3: egress word 750 is stream position 27300 (multiframe from
+       frame 95), the model gives stream position 71300, which the source has not mapped yet``
+     - PASS
+   * - resync, port 1 (disabled and enabled)
+     - FAIL: ``port 1 after multiframe start 1 (frame 15), bit 15 of CM[t] reads 00, the model gives
+       0f``, then ``port 1 at frame 65, bit 15 of CM[t] reads 00, the model gives 04``
+     - PASS
+   * - resync, port 2 (new mapper steps)
+     - FAIL: ``port 2 tributary 2: egress word 0 is a word that matches no stream word from a
+       multiframe start, so it holds stuff bytes, the model gives stream position 112966``, then
+       ``CM[2] reads 12000, the model gives 0``
+     - PASS
+   * - resync, port 3 (table after the old JC)
+     - FAIL: ``port 3 after multiframe start 1 (frame 15), bit 15 of CM[t] reads 00, the model gives
+       0f``, then ``port 3 tributary 2: egress word 843 is stream position 30712 (multiframe from
+       frame 95), the model gives stream position 70912``
+     - PASS
+   * - multiframe (changed)
+     - FAIL: ``port 1 tributary 0: 9687 words left the egress, the model gives 9375``
+     - PASS
+   * - registers and the other nine runs
+     - PASS
+     - PASS
+
+Mutants
+-------
+
+Eight changes to the new logic of the patched RTL are kept in ``tests/eco_mutants``, one patch each
+that applies with ``patch -p1`` after ``eco/rtl.patch``. They ran in the simulator with the bench
+of ``eco/bench.patch``, on which the patched RTL passes, so that a failure comes from the mutation
+alone. ``resync`` killed every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Mutant
+     - Ports failing
+     - First failure
+   * - ``no_loss_on_change``
+     - 0, 2, 3
+     - ``port 2 after multiframe start 1 (frame 15), bit 15 of CM[t] reads 0f, the model gives 0b``
+   * - ``no_loss_on_disable``
+     - 1
+     - ``port 1 at frame 65, bit 15 of CM[t] reads 0f, the model gives 04``
+   * - ``loss_keeps_cm_next``
+     - 1, 2
+     - ``port 2 tributary 2: egress word 0 is a word that matches no stream word from a multiframe
+       start, so it holds stuff bytes``
+   * - ``cm_sync_swapped``
+     - 0, 1, 2
+     - ``port 2 after multiframe start 1 (frame 15), bit 15 of CM[t] reads 07, the model gives 0b``
+   * - ``cm_sync_stuck``
+     - 2, 3
+     - ``port 2 after multiframe start 1 (frame 15), bit 15 of CM[t] reads 0f, the model gives 0b``
+   * - ``loss_one_multiframe_late``
+     - 0, 1, 2, 3
+     - ``port 0 after multiframe start 1 (frame 15), bit 15 of CM[t] reads 00, the model gives 0f,
+       CM[0] reads 0, the model gives 15000``
+   * - ``hold_ends_on_d2_enable``
+     - 2
+     - ``port 2 after multiframe start 1 (frame 15), bit 15 of CM[t] reads 0f, the model gives 0b``
+   * - ``data_in_first_multiframe``
+     - 0, 2, 3
+     - ``port 2 tributary 2: egress word 0 is a word that matches no stream word from a multiframe
+       start, so it holds stuff bytes``
+
+``hold_ends_on_d2_enable`` ends the hold of a slot set change with ``d2_enable`` instead of when
+the synchronized flag reads clear. Whether the decoder then misses the loss depends on the CLK_D2 phase of the
+multiframe start, so only port 2, whose start fell on the losing phase, killed it.
+
+Not checked
+-----------
+
+The run writes the table and TRIB_ENABLE in chosen frames, away from the JCs and the multiframe
+starts. It does not reach a JC decode and a loss in the same CLK_D2 cycle, a disable that lands
+while the decode of a step is under way (which the patch rejects, design review R33), a loss at the same time as a loss
+of OMFI lock, or a table write in the cycle of the copy. The model places a disable at a frame
+boundary, so the run disables only in a frame in which the tributaries complete no word.
