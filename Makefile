@@ -387,17 +387,21 @@ views-ofa_top: $(TOP_VIEWS)/ofa_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/o
 .PHONY: views-ofa_top
 
 include flow/handoff.mk
+include flow/eco/eco.mk
 
 # hand-off to chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, the
-# stand-alone constraints and the pin order of each level, gathered in one folder per level
+# stand-alone constraints and the pin order of each level, gathered in one folder per level. The
+# views are release 1.1's, with the partition of the functional ECO; the ECO keeps the ports, pins,
+# constraints and the top's own layout, so those files are the released ones
 HANDOFF := $(BUILD)/handoff
-handoff: final-ofa_port views final-ofa_top views-ofa_top handoff-constraints pin-orders check-constraints
+handoff: final-ofa_port views final-ofa_top views-ofa_top handoff-constraints pin-orders check-constraints \
+	  final-ofa_port_eco views-ofa_port_eco final-ofa_top_eco
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ofa_port $(HANDOFF)/ofa_top
-	cp $(PORT_FINAL).gds $(PORT_FINAL).v $(PORT_VIEWS)/ofa_port.lef $(PORT_VIEWS)/ofa_port_*.lib \
-	  $(PORT_VIEWS)/ofa_port_*.spef $(BUILD)/ofa_port/handoff/ofa_port_*.sdc $(BUILD)/ofa_port/handoff/ofa_port_pins.txt \
+	cp $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_VIEWS)/ofa_port.lef $(ECO_VIEWS)/ofa_port_*.lib \
+	  $(ECO_VIEWS)/ofa_port_*.spef $(BUILD)/ofa_port/handoff/ofa_port_*.sdc $(BUILD)/ofa_port/handoff/ofa_port_pins.txt \
 	  $(HANDOFF)/ofa_port/
-	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_VIEWS)/ofa_top.lef $(TOP_VIEWS)/ofa_top_*.lib \
-	  $(TOP_VIEWS)/ofa_top_*.spef $(BUILD)/ofa_top/handoff/ofa_top_*.sdc $(BUILD)/ofa_top/handoff/ofa_top_pins.txt \
+	cp $(TOP_ECO_FINAL).gds $(TOP_FINAL).v $(TOP_ECO_VIEWS)/ofa_top.lef $(TOP_ECO_VIEWS)/ofa_top_*.lib \
+	  $(TOP_ECO_VIEWS)/ofa_top_*.spef $(BUILD)/ofa_top/handoff/ofa_top_*.sdc $(BUILD)/ofa_top/handoff/ofa_top_pins.txt \
 	  $(HANDOFF)/ofa_top/
 .PHONY: handoff
 
@@ -443,12 +447,15 @@ partition-clocks:
 all: final-ofa_port views place-ofa_top
 .PHONY: all
 
-# CI: the sign-off command's first checks on both levels, the partition through placement with its
-# equivalence, the early constraint check on every level, and the floorplan and scan targets
+# CI: the sign-off command's first checks on both levels and on release 1.1's patched partition, the
+# partition through placement with its equivalence, the early constraint check on every level, and
+# the floorplan and scan targets
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	signoff run signoff/ofa_port.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ofa_port.ci
 	signoff run signoff/ofa_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ofa_top.ci
+	$(MAKE) eco-sources
+	signoff run signoff/ofa_port_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ofa_port_eco.ci
 	$(MAKE) place-ofa_port
 	$(MAKE) equivalence-ofa_port
 	signoff run signoff/ofa_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ofa_port.early
@@ -476,11 +483,14 @@ tests:
 
 # every level from the RTL to GDS, the sign-off command on each, then the project's own checks;
 # each step runs, and the target fails if any of them failed
-signoff: handoff sources-ofa_port signoff/ofa_top.sources.toml
+signoff: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/ofa_port_eco.frozen.toml
 	status=0; \
 	signoff run signoff/ofa_port.toml --out $(SIGNOFF_OUT)/ofa_port || status=1; \
 	signoff run signoff/ofa_top.toml --out $(SIGNOFF_OUT)/ofa_top || status=1; \
-	for target in tests scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing flat-clocks partition-clocks; do \
+	signoff run signoff/ofa_port_eco.toml --out $(SIGNOFF_OUT)/ofa_port_eco || status=1; \
+	signoff run signoff/ofa_top_eco.toml --out $(SIGNOFF_OUT)/ofa_top_eco || status=1; \
+	for target in tests scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing flat-clocks partition-clocks \
+	  tests-eco scan-ofa_port_eco flat-timing-eco flat-clocks-eco partition-clocks-eco; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

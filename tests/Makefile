@@ -1,5 +1,6 @@
 ROOT := $(abspath ..)
-BUILD := $(ROOT)/build/tests
+BUILD ?= $(ROOT)/build/tests
+RTL_SOURCES ?= $(ROOT)/rtl
 FLOW_HOME ?= /opt/orfs/flow
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIMULATE := $(ROOT)/tools/simulate.sh
@@ -23,16 +24,16 @@ $(BUILD):
 	mkdir -p $@
 
 divider: | $(BUILD)
-	printf '%s\n' $(KIT) $(call RTL,$(ROOT)/rtl) $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tests/divider/divider_tb.sv > $(BUILD)/divider.f
+	printf '%s\n' $(KIT) $(call RTL,$(RTL_SOURCES)) $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tests/divider/divider_tb.sv > $(BUILD)/divider.f
 	$(SIMULATE) $(BUILD)/divider.f divider_tb $(BUILD)/divider.log
 
 four-state: | $(BUILD)
-	printf '%s\n' $(KIT) $(call RTL,$(ROOT)/rtl) $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tests/four_state/four_state_tb.sv > $(BUILD)/four_state.f
+	printf '%s\n' $(KIT) $(call RTL,$(RTL_SOURCES)) $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tests/four_state/four_state_tb.sv > $(BUILD)/four_state.f
 	$(SIMULATE) $(BUILD)/four_state.f four_state_tb $(BUILD)/four_state.log
 
 # the bench runs from the repository root, where it finds tests/cases
 latency: | $(BUILD)
-	printf '%s\n' +incdir+$(ROOT)/tb $(KIT) $(call RTL,$(ROOT)/rtl) $(BENCH) $(ROOT)/tests/latency/latency_tb.sv > $(BUILD)/latency.f
+	printf '%s\n' +incdir+$(ROOT)/tb $(KIT) $(call RTL,$(RTL_SOURCES)) $(BENCH) $(ROOT)/tests/latency/latency_tb.sv > $(BUILD)/latency.f
 	cd $(ROOT) && status=0; for round in $(ROUNDS); do for rotation in $(ROTATIONS); do \
 	  $(SIMULATE) $(BUILD)/latency.f latency_tb $(BUILD)/latency_$$round$$rotation.log +test=latency +case=latency \
 	    +round=$$round +rotation=$$rotation +period_ns=1.0 || status=1; done; done; exit $$status

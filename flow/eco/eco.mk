@@ -1,0 +1,232 @@
+# functional ECO of the partition (release 1.1): the sources are the repository's with the patches
+# of eco/ applied, and the released routed partition takes the changed cones of their synthesis
+
+ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
+ECO_REGISTERS ?= eco/ofa_port.registers
+# the new cones read about 75 ps worse on routed wires than on placement estimates
+ECO_SETUP_MARGIN := 100
+ECO_SOURCES := $(BUILD)/eco/src
+ECO_PORT := $(BUILD)/ofa_port_eco
+ECO_RESULTS := $(ECO_PORT)/results
+ECO_LOGS := $(ECO_PORT)/logs
+ECO_FINAL := $(ECO_PORT)/final/ofa_port
+ECO_VIEWS := $(ECO_PORT)/views
+RTL_ofa_port_eco = $(patsubst $(RTL_DIR)/%,$(ECO_SOURCES)/rtl/%,$(RTL_ofa_port))
+ECO_LAYOUT = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) OFA_LEFS='$(LEFS)' OFA_REPORTS=$(ECO_PORT)/reports \
+	OFA_LIBS_SS='$(call corner_libs,SS)' OFA_LIBS_TT='$(call corner_libs,TT)' OFA_LIBS_FF='$(call corner_libs,FF)' \
+	$(PLACE_ROUTE) -threads $(THREADS) -exit
+
+# a copy of the sources with the patches applied
+$(BUILD)/eco/stamps/sources.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*/*.v model/*.py tb/* tests/cases/*)),)
+
+$(ECO_SOURCES)/applied: $(BUILD)/eco/stamps/sources.sum
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)/tests
+	cp -r rtl model tb $(ECO_SOURCES)/
+	cp -r tests/cases $(ECO_SOURCES)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch; done
+	touch $@
+
+eco-sources: $(ECO_SOURCES)/applied
+.PHONY: eco-sources
+
+# synthesis of the changed RTL, with the release's script and settings
+$(ECO_PORT)/stamps/synth.sum: $(ECO_SOURCES)/applied FORCE
+	$(call stamp,$(RTL_ofa_port_eco) constraints/ofa_port/func.sdc tools/synthesis.tcl tools/tools.mk,$(SYNTH_SETTINGS_ofa_port))
+
+$(ECO_PORT)/synth/netlist.v: $(ECO_PORT)/stamps/synth.sum
+	rm -rf $(ECO_PORT)/synth
+	mkdir -p $(ECO_PORT)/synth/reports
+	SYNTH_TOP=ofa_port SYNTH_RTL='$(RTL_ofa_port_eco)' SYNTH_BLACKBOX='' SYNTH_KEEP='' \
+	SYNTH_LIBS='$(call corner_libs,SS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_CLOCK_GATING='' \
+	SYNTH_SDC=constraints/ofa_port/func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium SYNTH_LEAK_PRICE=0.04 \
+	SYNTH_STAGES=$(ECO_PORT)/synth/stages SYNTH_REPORTS=$(ECO_PORT)/synth/reports \
+	SYNTH_NETLIST=$(ECO_PORT)/synth/netlist.v \
+	$(call synthesize,$(ECO_PORT))
+
+synth-ofa_port_eco: $(ECO_PORT)/synth/netlist.v
+.PHONY: synth-ofa_port_eco
+
+# the plan: changed registers, their new cones and where these join the routed partition
+$(ECO_PORT)/plan.txt: $(ECO_PORT)/synth/netlist.v $(BUILD)/ofa_port/synth/netlist.v $(PORT_FINAL).odb flow/eco/cones.py \
+	  $(ECO_REGISTERS)
+	python3 flow/eco/cones.py --released $(BUILD)/ofa_port/synth/netlist.v --changed $(ECO_PORT)/synth/netlist.v \
+	  --layout $(PORT_FINAL).v --registers $(ECO_REGISTERS) --plan $@ --report $(ECO_PORT)/plan_report.txt
+
+# the cones enter the released database and are placed among the held cells
+$(ECO_RESULTS)/1_patch.odb: $(ECO_PORT)/plan.txt flow/eco/apply.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_PORT)/reports
+	OFA_DB=$(PORT_FINAL).odb OFA_PLAN=$< OFA_OUT=$@ OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt \
+	OFA_REMOVED=$(ECO_PORT)/removed_cells.txt OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
+	$(ECO_LAYOUT) flow/eco/apply.tcl > $(ECO_LOGS)/1_patch.log 2>&1
+	grep "^eco:" $(ECO_LOGS)/1_patch.log
+
+# repair of the new cones on placement estimates
+$(ECO_RESULTS)/1_repair.odb: $(ECO_RESULTS)/1_patch.odb flow/eco/repair.tcl constraints/ofa_port/func.sdc flow/eco/eco.mk
+	OFA_DB=$< OFA_OUT=$@ OFA_SDC=constraints/ofa_port/func.sdc OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
+	OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_repair.txt \
+	OFA_DONT_USE='$(DONT_USE)' OFA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_LAYOUT) flow/eco/repair.tcl > $(ECO_LOGS)/1_repair.log 2>&1
+	grep "^worst\|^RSZ\|INFO RSZ" $(ECO_LOGS)/1_repair.log | tail -12
+
+# incremental route of the touched nets, with the nets of the repair's buffers
+$(ECO_RESULTS)/2_route.odb: $(ECO_RESULTS)/1_repair.odb flow/eco/route.tcl
+	OFA_DB=$< OFA_OUT=$@ OFA_TOUCHED=$(ECO_PORT)/touched_nets_repair.txt OFA_MIN_LAYER=M2 OFA_MIN_CLOCK_LAYER=M4 OFA_MAX_LAYER=M5 \
+	$(ECO_LAYOUT) flow/eco/route.tcl > $(ECO_LOGS)/2_route.log 2>&1
+	grep "^eco:" $(ECO_LOGS)/2_route.log
+
+# repair in each mode at SS and FF together, the fillers, and the ECO of each mode and corner
+# alone, with the release's scripts and margins
+$(ECO_RESULTS)/3_repair.odb: $(ECO_RESULTS)/2_route.odb flow/route_repair.tcl flow/read_layout.tcl \
+	  constraints/ofa_port/func.sdc constraints/ofa_port/shift.sdc
+	OFA_DB=$< OFA_OUT=$(ECO_RESULTS)/3_repair_func.odb OFA_SPEF=$(ECO_RESULTS)/3_repair_func.spef OFA_CORNERS='SS FF' \
+	OFA_SDC=constraints/ofa_port/func.sdc OFA_SCAN_ENABLE=0 OFA_DONT_USE='$(DONT_USE)' OFA_HOLD_MARGIN=$(HOLD_MARGIN) \
+	OFA_SETUP_MARGIN=$(SETUP_MARGIN) $(ECO_LAYOUT) flow/route_repair.tcl > $(ECO_LOGS)/3_repair_func.log 2>&1
+	OFA_DB=$(ECO_RESULTS)/3_repair_func.odb OFA_OUT=$@ OFA_SPEF=$(ECO_RESULTS)/3_repair.spef OFA_CORNERS='SS FF' \
+	OFA_SDC=constraints/ofa_port/shift.sdc OFA_SCAN_ENABLE=1 OFA_DONT_USE='$(DONT_USE)' OFA_HOLD_MARGIN=$(HOLD_MARGIN) \
+	OFA_SETUP_MARGIN=none $(ECO_LAYOUT) flow/route_repair.tcl > $(ECO_LOGS)/3_repair_shift.log 2>&1
+	grep -h "^before\|^after" $(ECO_LOGS)/3_repair_func.log $(ECO_LOGS)/3_repair_shift.log
+
+$(ECO_RESULTS)/4_fill.odb: $(ECO_RESULTS)/3_repair.odb flow/fill.tcl
+	OFA_DB=$< OFA_OUT=$@ OFA_FILL_CELLS='$(PORT_FILL_CELLS)' $(ECO_LAYOUT) flow/fill.tcl > $(ECO_LOGS)/4_fill.log 2>&1
+
+$(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/4_fill.odb flow/eco.tcl flow/read_layout.tcl
+	database=$<; for step in $(ECO_STEPS); do \
+	  OFA_DB=$$database OFA_OUT=$(ECO_RESULTS)/5_eco_$$step.odb OFA_SPEF=$(ECO_RESULTS)/5_eco_$$step.spef OFA_CORNERS=$${step#*_} \
+	  OFA_SDC=constraints/ofa_port/$${step%_*}.sdc OFA_HOLD_TARGET=$(HOLD_TARGET) OFA_DONT_USE='$(DONT_USE)' \
+	  OFA_FILL_CELLS='$(PORT_FILL_CELLS)' $(ECO_LAYOUT) flow/eco.tcl > $(ECO_LOGS)/5_eco_$$step.log 2>&1; \
+	  grep -h "^eco:\|^before\|^after" $(ECO_LOGS)/5_eco_$$step.log | sed "s/^/$$step /"; \
+	  database=$(ECO_RESULTS)/5_eco_$$step.odb; \
+	done; cp $$database $@
+
+# final database, DEF, netlist and GDS of the ECO's own build
+$(ECO_FINAL).odb: $(ECO_RESULTS)/5_eco.odb flow/final.tcl
+	mkdir -p $(@D)
+	OFA_DB=$< OFA_FINAL=$(ECO_FINAL) $(ECO_LAYOUT) flow/final.tcl > $(ECO_LOGS)/3_final.log 2>&1
+
+ECO_FLOW_RESULTS := $(ECO_PORT)/orfs/results/asap7/ofa_port/base
+$(ECO_FINAL).gds: $(ECO_FINAL).odb
+	rm -rf $(ECO_PORT)/orfs
+	mkdir -p $(ECO_FLOW_RESULTS) $(ECO_PORT)/orfs/logs/asap7/ofa_port/base
+	cp $(ECO_FINAL).odb $(ECO_FLOW_RESULTS)/6_final.odb
+	cp $(ECO_FINAL).def $(ECO_FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ofa_port/config.mk \
+	  WORK_HOME=$(ECO_PORT)/orfs OFA_ROOT=$(ROOT) OFA_NETLIST=$(ECO_PORT)/synth/netlist.v \
+	  OFA_SCAN_CHAINS='$(SCAN_CHAINS_ofa_port)' OFA_VIEWS=$(ECO_VIEWS) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' $(PNR_FLOW_VARS) do-gds > $(ECO_LOGS)/3_gds.log 2>&1
+	cp $(ECO_FLOW_RESULTS)/6_final.gds $@
+
+$(ECO_FINAL).png: $(ECO_FINAL).odb flow/ofa_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$(ECO_FINAL).def PICTURE_FILE=$@ \
+	openroad -exit flow/ofa_top/picture.tcl > $(ECO_LOGS)/3_picture.log 2>&1
+
+final-ofa_port_eco: $(ECO_FINAL).gds $(ECO_FINAL).png
+.PHONY: final-ofa_port_eco
+
+# the sign-off's [frozen] table, from the gates that the ECO removed
+signoff/ofa_port_eco.frozen.toml: $(ECO_RESULTS)/1_patch.odb flow/eco/frozen.py
+	python3 flow/eco/frozen.py $(ECO_PORT)/removed_cells.txt $(ECO_PORT)/added_registers.txt $@
+
+# views of the changed partition for the top, as for the released one
+$(ECO_VIEWS)/views.sum: $(ECO_FINAL).odb FORCE
+	$(call stamp,$(ECO_FINAL).odb constraints/ofa_port/func.sdc flow/read_layout.tcl flow/views.tcl flow/clock_arcs.tcl,)
+
+$(ECO_VIEWS)/ofa_port_%.lib: $(ECO_VIEWS)/views.sum
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/ofa_port/func.sdc > $(@D)/ofa_port_$*.sdc
+	OFA_DB=$(ECO_FINAL).odb OFA_SDC=$(@D)/ofa_port_$*.sdc OFA_CORNERS=$* OFA_VIEWS=$(@D) OFA_SPEF=$(@D)/ofa_port_$*.spef \
+	$(ECO_LAYOUT) flow/views.tcl > $(@D)/ofa_port_$*.log 2>&1
+
+$(ECO_VIEWS)/ofa_port.lef: $(ECO_VIEWS)/ofa_port_SS.lib
+
+ECO_VIEW_FILES := $(ECO_VIEWS)/ofa_port.lef $(foreach corner,SS TT FF,$(ECO_VIEWS)/ofa_port_$(corner).lib)
+views-ofa_port_eco: $(ECO_VIEW_FILES)
+.PHONY: views-ofa_port_eco
+
+# the top keeps its own database; its GDS takes the changed partition's, and its views the changed
+# partition's timing
+TOP_ECO := $(BUILD)/ofa_top_eco
+TOP_ECO_FINAL := $(TOP_ECO)/final/ofa_top
+TOP_ECO_VIEWS := $(TOP_ECO)/views
+TOP_ECO_FLOW_RESULTS := $(TOP_ECO)/orfs/results/asap7/ofa_top/base
+TOP_ECO_LAYOUT = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) OFA_LEFS='$(LEFS) $(ECO_VIEWS)/ofa_port.lef' \
+	OFA_REPORTS=$(TOP_ECO)/reports OFA_LIBS_SS='$(call corner_libs,SS) $(ECO_VIEWS)/ofa_port_SS.lib' \
+	OFA_LIBS_TT='$(call corner_libs,TT) $(ECO_VIEWS)/ofa_port_TT.lib' OFA_LIBS_FF='$(call corner_libs,FF) $(ECO_VIEWS)/ofa_port_FF.lib' \
+	$(PLACE_ROUTE) -threads $(THREADS) -exit
+
+$(TOP_ECO_FINAL).gds: $(TOP_FINAL).odb $(ECO_FINAL).gds $(ECO_VIEWS)/ofa_port.lef
+	rm -rf $(TOP_ECO)/orfs
+	mkdir -p $(TOP_ECO_FLOW_RESULTS) $(TOP_ECO)/orfs/logs/asap7/ofa_top/base $(@D)
+	cp $(TOP_FINAL).odb $(TOP_ECO_FLOW_RESULTS)/6_final.odb
+	cp $(TOP_FINAL).def $(TOP_ECO_FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ofa_top/config.mk \
+	  WORK_HOME=$(TOP_ECO)/orfs OFA_ROOT=$(ROOT) OFA_NETLIST=$(BUILD)/ofa_top/synth/netlist.v \
+	  OFA_SCAN_CHAINS='$(SCAN_CHAINS_ofa_top)' OFA_VIEWS=$(ECO_VIEWS) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' $(PNR_FLOW_VARS) do-gds > $(TOP_ECO)/gds.log 2>&1
+	cp $(TOP_ECO_FLOW_RESULTS)/6_final.gds $@
+
+$(TOP_ECO_VIEWS)/ofa_top_%.lib: $(TOP_FINAL).odb $(ECO_VIEWS)/ofa_port_%.lib flow/ofa_top/views.tcl flow/clock_arcs.tcl \
+	  flow/read_layout.tcl constraints/ofa_top/func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/ofa_top/func.sdc > $(@D)/ofa_top_$*.sdc
+	OFA_DB=$(TOP_FINAL).odb OFA_SDC=$(@D)/ofa_top_$*.sdc OFA_CORNERS=$* OFA_VIEWS=$(@D) OFA_SPEF=$(@D)/ofa_top_$*.spef \
+	$(TOP_ECO_LAYOUT) flow/ofa_top/views.tcl > $(@D)/ofa_top_$*.log 2>&1
+
+$(TOP_ECO_VIEWS)/ofa_top.lef: $(TOP_ECO_VIEWS)/ofa_top_SS.lib
+
+final-ofa_top_eco: $(TOP_ECO_FINAL).gds $(TOP_ECO_VIEWS)/ofa_top.lef $(foreach corner,SS TT FF,$(TOP_ECO_VIEWS)/ofa_top_$(corner).lib)
+.PHONY: final-ofa_top_eco
+
+# flat timing and clock insertion with the changed partition under the top
+FLAT_ECO = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_LEFS='$(LEFS)' FLAT_LIBS_SS='$(call corner_libs,SS)' \
+	FLAT_LIBS_FF='$(call corner_libs,FF)' FLAT_SDC=tests/flat/flat.sdc FLAT_TOP=$(TOP_FINAL).v FLAT_PARTITION=$(ECO_FINAL).v \
+	FLAT_TOP_SPEF='SS $(TOP_FINAL)_SS.spef FF $(TOP_FINAL)_FF.spef' \
+	FLAT_PARTITION_SPEF='SS $(ECO_VIEWS)/ofa_port_SS.spef FF $(ECO_VIEWS)/ofa_port_FF.spef' \
+	$(PLACE_ROUTE) -threads $(THREADS) -exit
+
+$(BUILD)/flat_eco/%.txt: $(TOP_FINAL).odb $(TOP_FINAL)_SS.spef $(TOP_FINAL)_FF.spef $(ECO_VIEW_FILES) \
+	  tests/flat/read_flat.tcl tests/flat/flat.sdc tests/flat/%.tcl
+	mkdir -p $(@D)
+	rm -f $@ $@.new
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner FLAT_REPORT=$@.new $(FLAT_ECO) tests/flat/$*.tcl > $(@D)/$*_$$corner.log 2>&1 || status=1; \
+	done; cat $@.new; [ -z "$${status:-}" ] && mv $@.new $@
+
+flat-timing-eco: $(BUILD)/flat_eco/timing.txt
+flat-clocks-eco: $(BUILD)/flat_eco/clocks.txt
+.PHONY: flat-timing-eco flat-clocks-eco
+
+# clock insertion from the changed partition's own clk_core pin
+partition-clocks-eco: $(ECO_VIEW_FILES)
+	mkdir -p $(BUILD)/partition_eco
+	rm -f $(BUILD)/partition_eco/clocks.txt
+	for corner in SS FF; do \
+	  PARTITION_CORNER=$$corner PARTITION_REPORT=$(BUILD)/partition_eco/clocks.txt PARTITION_DB=$(ECO_FINAL).odb \
+	  PARTITION_SPEF='SS $(ECO_VIEWS)/ofa_port_SS.spef FF $(ECO_VIEWS)/ofa_port_FF.spef' $(PARTITION_CLOCKS) \
+	    tests/partition/clocks.tcl > $(BUILD)/partition_eco/clocks_$$corner.log 2>&1 || status=1; \
+	done; cat $(BUILD)/partition_eco/clocks.txt; exit $${status:-0}
+.PHONY: partition-clocks-eco
+
+# scan shift through every chain of the changed partition's netlist
+scan-ofa_port_eco: $(ECO_FINAL).odb
+	$(MAKE) -C tests scan SCAN_NETLIST=$(ECO_FINAL).v
+.PHONY: scan-ofa_port_eco
+
+# every cell, pin and net that the ECO touched, for the run record
+runs/ofa_port_eco_changes.txt: $(ECO_FINAL).odb flow/eco/changes.py
+	python3 flow/eco/changes.py $(PORT_FINAL).def $(ECO_FINAL).def $@
+
+# the ECO's cells in the partition, for the documents
+PYTHON_EXE ?= python3
+$(ECO_PORT)/eco.png: $(ECO_FINAL).odb runs/ofa_port_eco_changes.txt flow/eco/picture.py
+	$(PYTHON_EXE) flow/eco/picture.py $(ECO_FINAL).def runs/ofa_port_eco_changes.txt $@
+
+images-eco: $(ECO_PORT)/eco.png
+	convert $< -resize 500x -strip -colors 16 doc/images/ofa_port_eco.png
+.PHONY: images-eco
+
+# the project's simulations of the divider, the reset and the write latency on the changed RTL
+tests-eco: $(ECO_SOURCES)/applied
+	$(MAKE) -C tests divider four-state latency RTL_SOURCES=$(ECO_SOURCES)/rtl BUILD=$(BUILD)/tests_eco
+.PHONY: tests-eco
