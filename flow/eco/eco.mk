@@ -230,3 +230,14 @@ images-eco: $(ECO_PORT)/eco.png
 tests-eco: $(ECO_SOURCES)/applied
 	$(MAKE) -C tests divider four-state latency RTL_SOURCES=$(ECO_SOURCES)/rtl BUILD=$(BUILD)/tests_eco
 .PHONY: tests-eco
+
+# SLVT share of the changed partition and of the block over it
+check-vt-eco: $(ECO_FINAL).odb $(TOP_FINAL).odb tests/check_vt.tcl
+	mkdir -p $(BUILD)/vt_eco
+	rm -f $(BUILD)/vt_eco/counts.txt
+	VT_LIMIT_PCT=$(VT_LIMIT_PCT) VT_REPORT=$(BUILD)/vt_eco/counts.txt VT_LEFS='$(LEFS) $(VIEW_LEFS_ofa_top)' \
+	  VT_LEVEL=ofa_port VT_COPIES=4 VT_DB=$(ECO_FINAL).odb $(PLACE_ROUTE) -exit tests/check_vt.tcl > $(BUILD)/vt_eco/ofa_port.log 2>&1
+	VT_LIMIT_PCT=$(VT_LIMIT_PCT) VT_REPORT=$(BUILD)/vt_eco/counts.txt VT_LEFS='$(LEFS) $(VIEW_LEFS_ofa_top)' \
+	  VT_LEVEL=ofa_top VT_COPIES=1 VT_DB=$(TOP_FINAL).odb $(PLACE_ROUTE) -exit tests/check_vt.tcl > $(BUILD)/vt_eco/ofa_top.log 2>&1; \
+	  status=$$?; grep -E '^(ofa_|block|check_vt)' $(BUILD)/vt_eco/ofa_top.log; exit $$status
+.PHONY: check-vt-eco

@@ -1,0 +1,26 @@
+include = ["signoff/ofa_top.limits.toml", "signoff/ofa_top.sources.toml", "signoff/ofa_top.common.toml"]
+design = "designs/ofa_top_eco.json"
+patience = 3
+
+# release 1.1: the released top, unchanged, over the partition of the functional ECO
+[files]
+synth = "build/ofa_top/synth/netlist.v"
+def = "build/ofa_top/final/ofa_top.def"
+gds = "build/ofa_top_eco/final/ofa_top.gds"
+
+[frozen]
+start = "build/ofa_top/final/ofa_top.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the ECO changes the partition alone, so the top keeps its own netlist, placement, wires, pins and clock tree"
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+[[macro]]
+name = "ofa_port"
+lef = "build/ofa_port_eco/views/ofa_port.lef"
+gds = "build/ofa_port_eco/final/ofa_port.gds"
+lib = { slow = "build/ofa_port_eco/views/ofa_port_SS.lib", typical = "build/ofa_port_eco/views/ofa_port_TT.lib", fast = "build/ofa_port_eco/views/ofa_port_FF.lib" }
