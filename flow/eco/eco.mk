@@ -64,7 +64,10 @@ $(ECO_RESULTS)/1_patch.odb: $(ECO_PORT)/plan.txt flow/eco/apply.tcl
 	grep "^eco:" $(ECO_LOGS)/1_patch.log
 
 # repair of the new cones on placement estimates
-$(ECO_RESULTS)/1_repair.odb: $(ECO_RESULTS)/1_patch.odb flow/eco/repair.tcl constraints/ofa_port/func.sdc flow/eco/eco.mk
+$(ECO_PORT)/stamps/repair.sum: FORCE
+	$(call stamp,flow/eco/repair.tcl constraints/ofa_port/func.sdc,$(ECO_SETUP_MARGIN) $(DONT_USE))
+
+$(ECO_RESULTS)/1_repair.odb: $(ECO_RESULTS)/1_patch.odb $(ECO_PORT)/stamps/repair.sum
 	OFA_DB=$< OFA_OUT=$@ OFA_SDC=constraints/ofa_port/func.sdc OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
 	OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_repair.txt \
 	OFA_DONT_USE='$(DONT_USE)' OFA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_LAYOUT) flow/eco/repair.tcl > $(ECO_LOGS)/1_repair.log 2>&1
