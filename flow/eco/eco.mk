@@ -244,3 +244,8 @@ check-vt-eco: $(ECO_FINAL).odb $(TOP_FINAL).odb tests/check_vt.tcl
 	  VT_LEVEL=ofa_top VT_COPIES=1 VT_DB=$(TOP_FINAL).odb $(PLACE_ROUTE) -exit tests/check_vt.tcl > $(BUILD)/vt_eco/ofa_top.log 2>&1; \
 	  status=$$?; grep -E '^(ofa_|block|check_vt)' $(BUILD)/vt_eco/ofa_top.log; exit $$status
 .PHONY: check-vt-eco
+
+# the top of release 1.1 against release 1.0.1's in the GDS, all but the partition
+check-top-unchanged: $(TOP_FINAL).gds $(TOP_ECO_FINAL).gds tests/check_top_unchanged.py
+	$(PYTHON_EXE) tests/check_top_unchanged.py $(TOP_FINAL).gds $(TOP_ECO_FINAL).gds ofa_port
+.PHONY: check-top-unchanged
