@@ -58,6 +58,48 @@ are given in section `Power grid and bumps`_, insertion delay in section
 `Clocks`_.
 
 
+Release 1.1
+-----------
+
+Release 1.1 changes the partition by a functional ECO on its routed layout:
+a tributary loses its Cm synchronization when its slot set changes or it is
+disabled, and ``CM[t]`` shows the flag in bit 15 (specification, section
+Release 1.1 change). ``make handoff`` gathers the views of release 1.1. The
+ECO keeps the partition's ports, pins, pin order, outline, clock tree and
+the place of every released cell, and the top keeps its own netlist, layout
+and parasitics, so some files are those of release 1.0.1.
+
+.. list-table:: Hand-off files of release 1.1 against release 1.0.1
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Release 1.1
+   * - ``ofa_port.gds``, ``ofa_port.v``
+     - Changed by the ECO: 1,550 cells added and 1,241 removed (run record
+       Functional ECO of release 1.1).
+   * - ``ofa_port_<corner>.lib``, ``ofa_port_<corner>.spef``
+     - Written again from the changed layout.
+   * - ``ofa_port.lef``, ``ofa_port_pins.txt``, ``ofa_port_<mode>.sdc``
+     - Unchanged.
+   * - ``ofa_top.gds``
+     - The top's own layout, unchanged, with the changed partition's GDS
+       merged in.
+   * - ``ofa_top_<corner>.lib``
+     - Written again over the changed partition's views.
+   * - ``ofa_top.v``, ``ofa_top.lef``, ``ofa_top_<corner>.spef``,
+       ``ofa_top_pins.txt``, ``ofa_top_<mode>.sdc``
+     - Unchanged.
+
+The changed partition was signed off with 28 checks passed, among them the
+frozen check against the released layout and equivalence with the patched
+RTL's synthesis: setup +94.7 ps at SS and hold +10.7 ps at FF. Flat timing
+with the changed partition under the top has no failing endpoint (+49.4 ps of
+setup at SS, +10.1 ps of hold at FF), and the skew within each partition is
+43.4 ps at SS. The four flops that the ECO adds are not on a scan chain, so
+the chains are those of release 1.0.1 (section `Scan chains`_).
+
+
 Hand-off files
 --------------
 

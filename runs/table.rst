@@ -38,3 +38,6 @@ record beside this table.
    "signoff_freeze", "ofa_top", "whole sign-off at RTL freeze, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
    "release_1_0_1", "ofa_port", "make signoff in a clean clone, SIGNOFF PASS", "+49.3", "0", "+11.1", "0", "0", "4154"
    "release_1_0_1", "ofa_top", "make signoff in a clean clone, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_1_eco", "ofa_port", "ECO, first trial routed straight after the patch, router's reading", "-502", "", "", "", "", ""
+   "release_1_1_eco", "ofa_port", "ECO with repair before the route, router's reading", "+81.1", "0", "+8.1", "", "0", ""
+   "release_1_1_eco", "ofa_port", "ECO, whole sign-off, SIGNOFF PASS", "+94.7", "0", "+10.7", "0", "0", "4183"
