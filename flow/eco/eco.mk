@@ -211,6 +211,13 @@ partition-clocks-eco: $(ECO_VIEW_FILES)
 	done; cat $(BUILD)/partition_eco/clocks.txt; exit $${status:-0}
 .PHONY: partition-clocks-eco
 
+# the timing models of release 1.1 against the netlists that they stand for, with the tolerances of
+# the release
+models-check-eco: $(ECO_VIEW_FILES) final-ofa_top_eco
+	$(MAKE) models-check MODELS=$(BUILD)/models/compare_eco MODELS_PORT_FINAL=$(ECO_FINAL) \
+	  MODELS_PORT_VIEWS=$(ECO_VIEWS) MODELS_TOP_VIEWS=$(TOP_ECO_VIEWS)
+.PHONY: models-check-eco
+
 # scan shift through every chain of the changed partition's netlist
 scan-ofa_port_eco: $(ECO_FINAL).odb
 	$(MAKE) -C tests scan SCAN_NETLIST=$(ECO_FINAL).v
