@@ -13,7 +13,7 @@ BENCH := $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tb/ofa_bench_pkg.sv $(ROOT)/tb/ofa
 ROUNDS := 0 1 2 3
 ROTATIONS := 0 1 2 3 4
 
-.PHONY: all cases divider four-state latency
+.PHONY: all cases divider four-state latency cm-loss
 
 all: divider four-state latency latency-8 latency-12
 
@@ -37,6 +37,14 @@ latency: | $(BUILD)
 	cd $(ROOT) && status=0; for round in $(ROUNDS); do for rotation in $(ROTATIONS); do \
 	  $(SIMULATE) $(BUILD)/latency.f latency_tb $(BUILD)/latency_$$round$$rotation.log +test=latency +case=latency \
 	    +round=$$round +rotation=$$rotation +period_ns=1.0 || status=1; done; done; exit $$status
+
+# loss of Cm synchronization against a JC decode, on the decoder and the partition registers alone. The
+# loss is part of release 1.1, so RTL_SOURCES must name the patched copy
+CM_LOSS_RTL = $(addprefix $(RTL_SOURCES)/,common/ofa_clock_mux.v common/ofa_clock_divider.v port/ofa_port_regs.v port/ofa_oh_proc.v)
+
+cm-loss: | $(BUILD)
+	printf '%s\n' $(KIT) $(CM_LOSS_RTL) $(ROOT)/tests/cm_loss/cm_loss_tb.sv > $(BUILD)/cm_loss.f
+	$(SIMULATE) $(BUILD)/cm_loss.f cm_loss_tb $(BUILD)/cm_loss.log
 
 # the same on copies of the RTL with another N_TRIB as its default
 rtl%: | $(BUILD)
