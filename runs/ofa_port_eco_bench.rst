@@ -149,3 +149,138 @@ starts. It does not reach a JC decode and a loss in the same CLK_D2 cycle, a dis
 while the decode of a step is under way (which the patch rejects, design review R33), a loss at the same time as a loss
 of OMFI lock, or a table write in the cycle of the copy. The model places a disable at a frame
 boundary, so the run disables only in a frame in which the tributaries complete no word.
+
+Loss on the decode edge
+-----------------------
+
+A JC decoded on a CLK_D2 edge at which its tributary is lost, by a disable or a change of its slot
+set, is dropped and sets ``CM_REJECT_STICKY[t]`` unless it is a plain value (specification, section
+Release 1.1 change). That edge cannot be aimed at from the ring, so ``tests/cm_loss/cm_loss_tb.sv``
+checks the rule on the patched ``ofa_oh_proc`` and ``ofa_port_regs`` alone, with a CLK_D2 divider,
+and drives their inputs without any force. Tributary 0 holds slot 5 and tributary 1 slot 6. Each
+case locks OMFI, synchronizes both tributaries with plain JCs of 7,600 and 15,200 (the bytes of
+the specification's examples) and sends tributary 0 a step of +1 or a plain 7,600 in the next
+multiframe. The disable clears ``trib_enable[0]`` at the register block's input. The change adds
+slot 2 to tributary 0 in the active table with a one-cycle ``mf_start`` and ``trib_changed[0]``,
+which ``changed_hold`` holds. Each loss changes on the CORE edge at which CLK_D2 falls, so it
+reaches the decoder at the next CLK_D2 edge whatever the simulator's order of a shared edge.
+
+The plain JC sets ``cm_next`` on the fifth CLK_D2 edge after the edge that takes the block, and the
+losses are aimed relative to that edge. The bench checks ``cm_next`` of tributary 0 on the edges
+before and at the loss, which shows where the loss landed, and counts the reject and CRC error
+pulses into the register block. It then reads ``CM_REJECT_STICKY``, ``JC_CRC_STICKY`` and bit 15
+of ``CM[0]`` and ``CM[1]`` at the register pins. In every case ``CM_SYNC`` of tributary 0 reads 0
+at the end, tributary 1 keeps its Cm and ``CM_SYNC``, and no CRC error is seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 20 18
+
+   * - Loss
+     - JC
+     - Loss reaches the decoder
+     - ``cm_next`` before, at the loss
+     - ``CM_REJECT_STICKY[0]``
+   * - disable
+     - step
+     - one edge before the decode
+     - 7600, 0
+     - 1
+   * - disable
+     - step
+     - on the decode edge
+     - 7600, 0
+     - 1
+   * - disable
+     - step
+     - one edge after the decode
+     - 7601, 0
+     - 0
+   * - disable
+     - plain
+     - on the decode edge
+     - 7600, 0
+     - 0
+   * - slot set change
+     - step
+     - two edges before the decode
+     - 7600, 0
+     - 1
+   * - slot set change
+     - step
+     - on the decode edge
+     - 7600, 0
+     - 1
+   * - slot set change
+     - step
+     - one edge after the decode
+     - 7601, 0
+     - 0
+   * - slot set change
+     - plain
+     - on the decode edge
+     - 7600, 0
+     - 0
+
+The test is the target ``cm-loss`` of ``tests/Makefile`` and runs in ``make tests-eco``, which gives
+it the patched copy::
+
+   make tests-eco
+   cm_loss_tb : TEST PASS (exit 0, build/tests_eco/cm_loss.log)
+
+The divider, four-state and twenty latency runs of that target passed as well. On the frozen RTL the
+bench does not compile (``ofa_oh_proc has no port trib_enable_q``), and ``make -C tests all`` does
+not include it. It also passed in Verilator, built as for the sign-off bench.
+
+``tests/eco_mutants/no_reject_on_loss.patch`` removes the term ``(lost & ~cm_plain)`` from
+``cm_reject_event``. Each mutant was applied after ``eco/rtl.patch`` to a copy of ``build/eco/src/rtl``
+and run with ``make -C tests cm-loss RTL_SOURCES=COPY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Mutant
+     - Result, errors
+     - First failure
+   * - ``no_reject_on_loss``
+     - FAIL, 6
+     - ``disable at decode edge -1, step JC: 0 reject events of tributary 0, expected 1``, then
+       the same and ``CM_REJECT_STICKY reads 0, expected 1`` on the decode edge for the disable
+       and for the slot set change
+   * - ``no_loss_on_disable``
+     - FAIL, 16
+     - ``disable at decode edge -1, step JC: cm_next of tributary 0 reads 7600 then 7600 around
+       the loss, expected 7600 then 0``
+   * - ``no_loss_on_change``
+     - FAIL, 16
+     - ``slot set change at decode edge -2, step JC: cm_next of tributary 0 reads 7600 then 7600
+       around the loss, expected 7600 then 0``
+   * - ``loss_keeps_cm_next``
+     - FAIL, 16
+     - ``disable at decode edge -1, step JC: cm_next of tributary 0 reads 7600 then 7600 around
+       the loss, expected 7600 then 0``
+   * - ``cm_sync_swapped``
+     - FAIL, 16
+     - ``disable at decode edge -1, step JC: CM_SYNC of tributary 0 reads 1, expected 0``
+   * - ``hold_ends_on_d2_enable``
+     - FAIL, 16
+     - ``slot set change at decode edge -2, step JC: cm_next of tributary 0 reads 7600 then 7600
+       around the loss, expected 7600 then 0``
+   * - ``cm_sync_stuck``, ``data_in_first_multiframe``, ``loss_one_multiframe_late``
+     - PASS
+     - outside the bench (tributary 2, ``ofa_gmp``, ``ofa_port``)
+
+``hold_ends_on_d2_enable`` is killed only through the RTL model of the divided clocks (design
+review R35). Its hold ends on the shared edge, where the decoder in simulation takes the new value
+and in hardware would take the old one.
+
+Two cases are not checked. A slot set change that reaches the decoder one edge before the decode
+ends its hold before the decode, while the stage ahead has taken the flag from before the loss. The
+step is then applied, ``cm_next`` reads 7601 with ``CM_SYNC`` at 0, and no reject is counted. The
+specification relies on the frame timing to keep a table copy away from every decode (design review
+R37), so the bench takes the change two edges before the decode instead. A loss of OMFI lock on the
+decode edge, driven once outside the test by holding ``frm_in_frame`` low, dropped the JC and left
+``CM_REJECT_STICKY`` clear. The interface specification (section Where requests meet) gives a loss
+of OMFI lock the same outcome as a disable, whereas the section Release 1.1 change of the
+specification and the RTL's term cover only the disable and the change.
