@@ -414,7 +414,9 @@ slot set and while it is disabled, was reviewed from the specification, the
 interface specification and the RTL patch alone. It answers R24. The review
 found one defect, fixed in the patch before the layout's ECO, and asked for the
 specification to state the crossings, the reset and scan of the new flops and
-the timing on which the decoder's stage ahead relies.
+the timing on which the decoder's stage ahead relies. The unit test of the
+decode edge, added after the layout's ECO, found the interface specification
+at odds with the specification on a loss of OMFI lock (R38).
 
 .. list-table::
    :header-rows: 1
@@ -442,9 +444,10 @@ the timing on which the decoder's stage ahead relies.
        ``CM_REJECT_STICKY[t]`` stays clear although the Cm stayed 0.
      - Fixed in the patch. The loss also marks a JC that is not a plain value
        as rejected.
-     - none at the pins. The edge cannot be aimed at from the ring, so the
-       fix rests on reading and on the equivalence of the layout with the
-       patched RTL.
+     - cm-loss unit test (bench record of release 1.1). The edge cannot be
+       aimed at from the ring, so the test drives the decoder and the
+       partition registers directly, with the loss one edge before, on and
+       one edge after the decode of a step JC.
    * - R34
      - question
      - Whether the clear in ``ofa_gmp`` acts in the cycle after the copy of the
@@ -478,4 +481,17 @@ the timing on which the decoder's stage ahead relies.
        rule for every crossing.
      - The specification states both (sections Release 1.1 change and Crossings
        between CORE and the divided clocks).
-     - none, by reading
+     - by reading. The cm-loss unit test shows the hazard outside the frame
+       timing: a table change that reaches the decoder one edge before a
+       step JC lets the step through unsynchronized.
+   * - R38
+     - low
+     - The interface specification gave a loss of OMFI lock on the edge of a
+       JC decode the outcome of a disable (sticky bits as for a tributary that
+       is not synchronized). The specification and the RTL set them as
+       without the loss, as release 1.0.1 does.
+     - The interface specification (section Where requests meet) now gives
+       the OMFI case a row of its own with the RTL's outcome. The RTL is
+       unchanged.
+     - none at the pins. A run that held ``frm_in_frame`` low on the decode
+       edge of the cm-loss bench showed the RTL's outcome and is not kept.

@@ -675,11 +675,14 @@ Where requests meet
        synchronization is cleared and stays clear while the bit is 0.
    * - Writing a ``TRIB_ENABLE`` bit with its current value
      - No effect.
-   * - A loss of Cm synchronization (OMFI lock lost, ``TRIB_ENABLE[t]``
-       clear or a change of the slot set) and a JC decode of the same
-       tributary on one CLK_D2 edge
+   * - A loss of Cm synchronization by ``TRIB_ENABLE[t]`` clear or a change
+       of the slot set, and a JC decode of the same tributary on one CLK_D2
+       edge
      - The loss wins. The JC is dropped and its sticky bits are set as for a
        tributary that is not synchronized.
+   * - A loss of OMFI lock and a JC decode on one CLK_D2 edge
+     - The loss wins. The JC is dropped, and its sticky bits are set as they
+       would be without the loss, as in release 1.0.1.
    * - Overlapping rings
      - Not checked. A tributary's writes can overwrite words of another
        tributary, which are then read out as stored. Levels and counters stay

@@ -281,6 +281,7 @@ step is then applied, ``cm_next`` reads 7601 with ``CM_SYNC`` at 0, and no rejec
 specification relies on the frame timing to keep a table copy away from every decode (design review
 R37), so the bench takes the change two edges before the decode instead. A loss of OMFI lock on the
 decode edge, driven once outside the test by holding ``frm_in_frame`` low, dropped the JC and left
-``CM_REJECT_STICKY`` clear. The interface specification (section Where requests meet) gives a loss
+``CM_REJECT_STICKY`` clear. The interface specification (section Where requests meet) gave a loss
 of OMFI lock the same outcome as a disable, whereas the section Release 1.1 change of the
-specification and the RTL's term cover only the disable and the change.
+specification and the RTL's term cover only the disable and the change. The interface specification
+now gives the RTL's outcome (design review R38), and no test checks it.
