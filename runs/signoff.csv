@@ -42,3 +42,18 @@ ofa_top,setup_slack_ns,0.057475
 ofa_top,synth_cells,36344
 ofa_top,timed_endpoints,57836
 ofa_top,wire_length_um,997457
+ofa_top_eco,bench_egress_words_per_kcycle,1000
+ofa_top_eco,cell_area_um2,9380.76
+ofa_top_eco,core_area_um2,118889
+ofa_top_eco,die_area_um2,120400
+ofa_top_eco,excepted_endpoints,616
+ofa_top_eco,exceptions,18
+ofa_top_eco,hold_slack_ns,0.006089
+ofa_top_eco,max_delays_ns,1
+ofa_top_eco,multicycles,7
+ofa_top_eco,period_ns,1
+ofa_top_eco,power_mw,91.1011
+ofa_top_eco,setup_slack_ns,0.057475
+ofa_top_eco,synth_cells,36344
+ofa_top_eco,timed_endpoints,57836
+ofa_top_eco,wire_length_um,997457
