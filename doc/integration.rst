@@ -91,13 +91,20 @@ and parasitics, so some files are those of release 1.0.1.
        ``ofa_top_pins.txt``, ``ofa_top_<mode>.sdc``
      - Unchanged.
 
-The changed partition was signed off with 28 checks passed, among them the
+The changed partition was signed off with 29 checks passed, among them the
 frozen check against the released layout and equivalence with the patched
 RTL's synthesis: setup +94.7 ps at SS and hold +10.7 ps at FF. Flat timing
 with the changed partition under the top has no failing endpoint (+49.4 ps of
 setup at SS, +10.1 ps of hold at FF), and the skew within each partition is
-43.4 ps at SS. The four flops that the ECO adds are not on a scan chain, so
+43.4 ps at SS. Its views read within -1.6 and +1.2 ps of flat timing, and the
+top's model over them within the release's tolerance (``make
+models-check-eco``). The four flops that the ECO adds are not on a scan chain, so
 the chains are those of release 1.0.1 (section `Scan chains`_).
+
+The top over the changed partition passed every check of the sign-off command
+but the frozen check, which the command cannot run on a layout that is
+unchanged, so the top of release 1.1 is not signed off. The comparison of the
+top's GDS of both releases, which stands in, passes.
 
 
 Hand-off files

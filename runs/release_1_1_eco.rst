@@ -140,6 +140,39 @@ Setup improved because the released partition's worst paths ran through the ``of
 the ECO replaced and repaired with a 100 ps margin. The repair's threshold-voltage swaps raised the
 partition's SLVT share, still far below the 25% limit.
 
+Sign-off of the top
+-------------------
+
+``signoff/ofa_top_eco.toml`` signs off the released top over the changed partition: the top's own
+netlist, DEF and SPEF of release 1.0.1, the changed partition's LEF, Liberty, GDS and sign-off
+report, and the top's GDS merged with the changed partition's. Its ``[frozen]`` table starts from
+the released top's DEF and keeps ports, netlist, clock tree, placement, base layers, pins, pin order
+and outline. The ECO leaves the top's DEF byte for byte as released, and the sign-off command stops
+that check with ``frozen.start is the final layout itself``. The row ``ofa_top_eco:frozen`` in
+``signoff/pending`` keeps it open as a limit of the command, and ``make check-top-unchanged`` stands
+in for it. That check compares the top's GDS of both releases in every cell but the partition, and
+its fault trial (a moved M2 shape) fails it.
+
+The clean ``make signoff`` at commit 4d3f129 ran it after the other three levels. It failed only
+the record check, because ``runs/signoff.csv`` had no row for the level yet. A run in record mode on
+the same build (commit 29fad0f holds the rows) gave::
+
+   OPEN  frozen       0 of 1 items passed, 25 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  slack        42 of 42 items passed, 656 s
+   PASS  macros       11 of 11 items passed, 731 s
+   PASS  lvs          7 of 7 items passed, 758 s
+   PASS  drc          3 of 3 items passed, 1869 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 80 s
+   SIGNOFF OPEN ofa_top_eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, record
+
+The top's timing is that of release 1.0.1 (setup +57.5 ps at SS, hold +6.1 ps at FF), since the
+changed partition's views differ from the released ones only inside. The power of the block rose
+from 90.88 to 91.10 mW and the worst static IR drop from 1.76% to 1.77%, from the partition's own
+8.954 mW against 8.898.
+
 Project checks on the changed partition
 ---------------------------------------
 
@@ -153,11 +186,15 @@ Project checks on the changed partition
   +49.4 ps of setup at SS and +10.1 ps of hold at FF.
 * ``make flat-clocks-eco``: skew 43.4 ps within each partition and 84.7 ps over both levels at SS
   (80 and 100).
+* ``make models-check-eco``: the changed partition's views read from -1.6 to +1.2 ps off flat
+  timing (allowed -5 to +10), and the top's model over them from -44.2 to +7.8 ps off its netlist
+  (allowed -85 to +10), as for release 1.0.1.
+* ``make tests-eco`` also runs the unit test of a loss on the edge of a JC decode (``cm_loss_tb``,
+  design review R33), which passed.
 
 Not checked
 -----------
 
-* ``make models-check`` was not run on the changed partition's views.
 * The added registers are not scanned, which the specification states with its cost in coverage.
 * The trial figures above (the first routed miss and the 40 ps margin) come from builds that were
   replaced; only the final build's figures are in the table.

@@ -41,3 +41,5 @@ record beside this table.
    "release_1_1_eco", "ofa_port", "ECO, first trial routed straight after the patch, router's reading", "-502", "", "", "", "", ""
    "release_1_1_eco", "ofa_port", "ECO with repair before the route, router's reading", "+81.1", "0", "+8.1", "", "0", ""
    "release_1_1_eco", "ofa_port", "ECO, whole sign-off, SIGNOFF PASS", "+94.7", "0", "+10.7", "0", "0", "4183"
+   "release_1_1_eco", "ofa_port", "ECO, make signoff from an empty build, SIGNOFF PASS, release run PASS", "+94.7", "0", "+10.7", "0", "0", "4183"
+   "release_1_1_eco", "ofa_top", "released top over the ECO, whole sign-off, SIGNOFF OPEN (frozen, tool)", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
