@@ -173,6 +173,14 @@ changed partition's views differ from the released ones only inside. The power o
 from 90.88 to 91.10 mW and the worst static IR drop from 1.76% to 1.77%, from the partition's own
 8.954 mW against 8.898.
 
+The release runs on the same build passed at the partition and failed at the top on the pending
+row, which a release run does not admit::
+
+   SIGNOFF PASS ofa_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   ERROR frozen       0 of 1 items passed, 26 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL ofa_top_eco (not signed off): 31 passed; failed: frozen; not applicable: antenna, rebuilt
+
 Project checks on the changed partition
 ---------------------------------------
 
