@@ -14,12 +14,14 @@ module cm_loss_tb;
   localparam logic [7:0] ADDR_CM_REJECT_STICKY = 8'h07;
   localparam logic [7:0] ADDR_CM = 8'h20;
 
-  typedef enum {DISABLE, CHANGE} cause_t;
+  typedef enum {DISABLE, CHANGE, OMFI} cause_t;
+  typedef enum {PLAIN, STEP, UNMATCHED, BAD_CRC} jc_kind_t;
 
   logic clk_core = 1'b0;
   logic rst_core = 1'b1;
   logic rst_div = 1'b1;
   logic load = 1'b0;
+  logic in_frame = 1'b1;
 
   always #0.5 clk_core = ~clk_core;
 
@@ -79,7 +81,7 @@ module cm_loss_tb;
     .cfg_rdata(cfg_rdata),
     .trib_enable(trib_enable),
     .trib_enable_q(trib_enable_q),
-    .frm_in_frame(1'b1),
+    .frm_in_frame(in_frame),
     .frm_offset(4'd0),
     .st_oof(1'b0),
     .lof(lof),
@@ -132,7 +134,7 @@ module cm_loss_tb;
     .oh_frame_seq(oh_frame_seq),
     .bip_parity(8'd0),
     .bip_seq(1'b0),
-    .frm_in_frame(1'b1),
+    .frm_in_frame(in_frame),
     .slot_table_active(slot_table_active),
     .lof_time(lof_time),
     .expected_pt(expected_pt),
@@ -179,6 +181,23 @@ module cm_loss_tb;
     logic [15:0] data;
     data = {value, indicators};
     return {data, jc_crc(data)};
+  endfunction
+
+  // JC of tributary 0 in the multiframe of the case, E = CM_LOST
+  function automatic logic [23:0] case_jc(jc_kind_t kind);
+    case (kind)
+      STEP: return jc_bytes(CM_LOST ^ MASK_PLUS_ONE, 2'b10);
+      UNMATCHED: return jc_bytes(CM_LOST, 2'b10);
+      BAD_CRC: return jc_bytes(CM_LOST ^ MASK_PLUS_ONE, 2'b10) ^ 24'h000001;
+      default: return jc_bytes(CM_LOST, 2'b00);
+    endcase
+  endfunction
+
+  // the step of a bad CRC is applied by the byte decision, both bytes being valid for +1
+  function automatic logic [13:0] cm_decoded(jc_kind_t kind);
+    if (kind == STEP || kind == BAD_CRC)
+      return CM_LOST + 14'd1;
+    return CM_LOST;
   endfunction
 
   function automatic logic [399:0] slot_table(bit added);
@@ -243,7 +262,7 @@ module cm_loss_tb;
       if (edge_index == loss_edge - 1) begin
         if (cause == DISABLE) begin
           trib_enable[0] = 1'b0;
-        end else begin
+        end else if (cause == CHANGE) begin
           slot_table_active = slot_table(1'b1);
           mf_start = 1'b1;
           trib_changed = 4'b0001;
@@ -252,6 +271,11 @@ module cm_loss_tb;
           trib_changed = 4'b0000;
         end
       end
+
+      // The framer's IF passes two CLK_D2 registers, the sampled IF and the OMFI lock, before the decoder
+      // sees the loss, so it falls two edges ahead of the other causes.
+      if (cause == OMFI && edge_index == loss_edge - 3)
+        in_frame = 1'b0;
     end
   endtask
 
@@ -262,6 +286,7 @@ module cm_loss_tb;
     rst_core = 1'b1;
     rst_div = 1'b1;
     trib_enable = '1;
+    in_frame = 1'b1;
     slot_table_active = slot_table(1'b0);
     mf_start = 1'b0;
     trib_changed = '0;
@@ -296,65 +321,84 @@ module cm_loss_tb;
     end
   endtask
 
-  // a step +1 or a plain value of tributary 0, its decode and the loss at decode_edge + offset
-  task automatic run_case(cause_t cause, bit step, int offset);
+  // a JC of tributary 0, its decode and the loss at decode_edge + offset
+  task automatic run_case(cause_t cause, jc_kind_t kind, int offset);
     logic [31:0] data;
     logic [N_TRIB-1:0] sticky;
+    logic [N_TRIB-1:0] crc_sticky;
     logic [13:0] cm_before;
     logic [13:0] cm_after;
+    logic [13:0] cm_expected;
+    logic [13:0] cm_other;
     bit expect_reject;
+    bit expect_crc_error;
+    bit lock_kept;
     string name;
     string cause_name;
     string sign;
-    string kind;
+    string kind_name;
 
-    cause_name = cause == CHANGE ? "slot set change" : "disable";
+    case (cause)
+      DISABLE: cause_name = "disable";
+      CHANGE: cause_name = "slot set change";
+      default: cause_name = "loss of OMFI lock";
+    endcase
+    case (kind)
+      STEP: kind_name = "step";
+      UNMATCHED: kind_name = "unmatched step";
+      BAD_CRC: kind_name = "bad CRC step";
+      default: kind_name = "plain";
+    endcase
     sign = offset < 0 ? "-" : "+";
-    kind = step ? "step" : "plain";
-    name = $sformatf("%s at decode edge %s%0d, %s JC", cause_name, sign, offset < 0 ? -offset : offset, kind);
+    name = $sformatf("%s at decode edge %s%0d, %s JC", cause_name, sign, offset < 0 ? -offset : offset, kind_name);
     start_case();
     check(cm_of(0) == CM_LOST && cm_synchronized[0], $sformatf("%s: tributary 0 not synchronized before the case", name));
 
-    if (step)
-      send_frame(jc_bytes(CM_LOST ^ MASK_PLUS_ONE, 2'b10), decode_edge + offset, cause);
-    else
-      send_frame(jc_bytes(CM_LOST, 2'b00), decode_edge + offset, cause);
+    send_frame(case_jc(kind), decode_edge + offset, cause);
     cm_before = cm_history[decode_edge + offset - 1];
     cm_after = cm_history[decode_edge + offset];
     send_frame(jc_bytes(CM_OTHER, 2'b00));
 
     // the Cm before and after the edge at which the loss reaches the decoder
-    if (offset > 0)
-      check(cm_before == CM_LOST + 14'd1 && cm_after == 14'd0,
-            $sformatf("%s: cm_next of tributary 0 reads %0d then %0d around the loss, the step gives %0d then 0",
-                      name, cm_before, cm_after, CM_LOST + 14'd1));
-    else
-      check(cm_before == CM_LOST && cm_after == 14'd0,
-            $sformatf("%s: cm_next of tributary 0 reads %0d then %0d around the loss, expected %0d then 0",
-                      name, cm_before, cm_after, CM_LOST));
+    cm_expected = offset > 0 ? cm_decoded(kind) : CM_LOST;
+    check(cm_before == cm_expected && cm_after == 14'd0,
+          $sformatf("%s: cm_next of tributary 0 reads %0d then %0d around the loss, expected %0d then 0",
+                    name, cm_before, cm_after, cm_expected));
     check(cm_of(0) == 14'd0, $sformatf("%s: cm_next of tributary 0 reads %0d after the loss, expected 0", name, cm_of(0)));
-    check(cm_of(1) == CM_OTHER, $sformatf("%s: cm_next of tributary 1 reads %0d, expected %0d", name, cm_of(1), CM_OTHER));
+    lock_kept = cause != OMFI;
+    cm_other = lock_kept ? CM_OTHER : 14'd0;
+    check(cm_of(1) == cm_other, $sformatf("%s: cm_next of tributary 1 reads %0d, expected %0d", name, cm_of(1), cm_other));
+    check(mf_locked == lock_kept, $sformatf("%s: OMFI lock reads %0d, expected %0d", name, mf_locked, lock_kept));
 
-    // a JC decoded on or after the loss is rejected unless it is a plain value
-    expect_reject = step && offset <= 0;
+    // A JC decoded on or after a disable or a slot set change is rejected unless it is a plain value. A JC taken
+    // before a loss of OMFI lock sets the sticky bits as it would without the loss.
+    if (cause != OMFI && offset <= 0)
+      expect_reject = kind != PLAIN;
+    else
+      expect_reject = kind == UNMATCHED;
+    expect_crc_error = kind == BAD_CRC;
     check(rejects[0] == int'(expect_reject),
           $sformatf("%s: %0d reject events of tributary 0, expected %0d", name, rejects[0], int'(expect_reject)));
-    check(rejects[1] == 0 && crc_errors[0] == 0 && crc_errors[1] == 0,
-          $sformatf("%s: other events (rejects of tributary 1 %0d, CRC errors %0d %0d)", name, rejects[1],
-                    crc_errors[0], crc_errors[1]));
+    check(crc_errors[0] == int'(expect_crc_error),
+          $sformatf("%s: %0d CRC errors of tributary 0, expected %0d", name, crc_errors[0], int'(expect_crc_error)));
+    check(rejects[1] == 0 && crc_errors[1] == 0,
+          $sformatf("%s: events of tributary 1 (%0d rejects, %0d CRC errors)", name, rejects[1], crc_errors[1]));
 
     register_access(1'b0, ADDR_CM_REJECT_STICKY, 32'd0, data);
     sticky = data[N_TRIB-1:0];
     check(sticky == N_TRIB'(expect_reject),
           $sformatf("%s: CM_REJECT_STICKY reads %h, expected %h", name, sticky, N_TRIB'(expect_reject)));
     register_access(1'b0, ADDR_JC_CRC_STICKY, 32'd0, data);
-    check(data[N_TRIB-1:0] == '0, $sformatf("%s: JC_CRC_STICKY reads %h, expected 0", name, data[N_TRIB-1:0]));
+    crc_sticky = data[N_TRIB-1:0];
+    check(crc_sticky == N_TRIB'(expect_crc_error),
+          $sformatf("%s: JC_CRC_STICKY reads %h, expected %h", name, crc_sticky, N_TRIB'(expect_crc_error)));
     register_access(1'b0, ADDR_CM, 32'd0, data);
     check(data[15] == 1'b0, $sformatf("%s: CM_SYNC of tributary 0 reads 1, expected 0", name));
     register_access(1'b0, ADDR_CM + 8'd1, 32'd0, data);
-    check(data[15] == 1'b1, $sformatf("%s: CM_SYNC of tributary 1 reads 0, expected 1", name));
+    check(data[15] == lock_kept,
+          $sformatf("%s: CM_SYNC of tributary 1 reads %0d, expected %0d", name, data[15], lock_kept));
 
-    $display("%s: %0d reject events, CM_REJECT_STICKY %h", name, rejects[0], sticky);
+    $display("%s: %0d reject events, CM_REJECT_STICKY %h, JC_CRC_STICKY %h", name, rejects[0], sticky, crc_sticky);
   endtask
 
   initial begin
@@ -369,16 +413,21 @@ module cm_loss_tb;
     load = 1'b0;
 
     decode_edge = -1;
-    run_case(DISABLE, 1'b1, -1);
-    run_case(DISABLE, 1'b1, 0);
-    run_case(DISABLE, 1'b1, 1);
-    run_case(DISABLE, 1'b0, 0);
+    run_case(DISABLE, STEP, -1);
+    run_case(DISABLE, STEP, 0);
+    run_case(DISABLE, STEP, 1);
+    run_case(DISABLE, PLAIN, 0);
     // A slot set change one edge ahead of the decode is left out. Its hold has ended by the decode, while the
     // stage ahead took the flag from before the loss, and the frame timing keeps every table copy far from a decode.
-    run_case(CHANGE, 1'b1, -2);
-    run_case(CHANGE, 1'b1, 0);
-    run_case(CHANGE, 1'b1, 1);
-    run_case(CHANGE, 1'b0, 0);
+    run_case(CHANGE, STEP, -2);
+    run_case(CHANGE, STEP, 0);
+    run_case(CHANGE, STEP, 1);
+    run_case(CHANGE, PLAIN, 0);
+    run_case(OMFI, STEP, -1);
+    run_case(OMFI, STEP, 0);
+    run_case(OMFI, UNMATCHED, 0);
+    run_case(OMFI, PLAIN, 0);
+    run_case(OMFI, BAD_CRC, 0);
 
     if (errors == 0)
       $display("TEST PASS");
