@@ -97,10 +97,11 @@ it. On the patched RTL every one of the twelve runs passed, and ``resync`` passe
 Mutants
 -------
 
-Eight changes to the new logic of the patched RTL are kept in ``tests/eco_mutants``, one patch each
+Nine changes to the new logic of the patched RTL are kept in ``tests/eco_mutants``, one patch each
 that applies with ``patch -p1`` after ``eco/rtl.patch``. They ran in the simulator with the bench
 of ``eco/bench.patch``, on which the patched RTL passes, so that a failure comes from the mutation
-alone. ``resync`` killed every one.
+alone. ``resync`` killed the first eight. ``reject_on_omfi_loss`` passed all twelve runs and is
+killed only by the cm-loss test (section `Loss on the decode edge`_).
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +137,9 @@ alone. ``resync`` killed every one.
      - 0, 2, 3
      - ``port 2 tributary 2: egress word 0 is a word that matches no stream word from a multiframe
        start, so it holds stuff bytes``
+   * - ``reject_on_omfi_loss``
+     - none
+     - all twelve runs pass
 
 ``hold_ends_on_d2_enable`` ends the hold of a slot set change with ``d2_enable`` instead of when
 the synchronized flag reads clear. Whether the decoder then misses the loss depends on the CLK_D2 phase of the
@@ -162,65 +166,112 @@ case locks OMFI, synchronizes both tributaries with plain JCs of 7,600 and 15,20
 the specification's examples) and sends tributary 0 a step of +1 or a plain 7,600 in the next
 multiframe. The disable clears ``trib_enable[0]`` at the register block's input. The change adds
 slot 2 to tributary 0 in the active table with a one-cycle ``mf_start`` and ``trib_changed[0]``,
-which ``changed_hold`` holds. Each loss changes on the CORE edge at which CLK_D2 falls, so it
-reaches the decoder at the next CLK_D2 edge whatever the simulator's order of a shared edge.
+which ``changed_hold`` holds. The loss of OMFI lock takes ``frm_in_frame`` low at the inputs of both
+blocks, as the framer does when it leaves IF, and keeps it low to the end of the case. It passes two
+CLK_D2 registers, the sampled IF and ``mf_locked``, so it is driven two edges ahead of the other
+causes. The disable and the change reach the decoder from CORE registers that change on the CORE
+edge at which CLK_D2 falls, and ``frm_in_frame`` changes between CORE edges, so each loss reaches the
+decoder at a known CLK_D2 edge whatever the simulator's order of a shared edge.
 
 The plain JC sets ``cm_next`` on the fifth CLK_D2 edge after the edge that takes the block, and the
 losses are aimed relative to that edge. The bench checks ``cm_next`` of tributary 0 on the edges
 before and at the loss, which shows where the loss landed, and counts the reject and CRC error
 pulses into the register block. It then reads ``CM_REJECT_STICKY``, ``JC_CRC_STICKY`` and bit 15
 of ``CM[0]`` and ``CM[1]`` at the register pins. In every case ``CM_SYNC`` of tributary 0 reads 0
-at the end, tributary 1 keeps its Cm and ``CM_SYNC``, and no CRC error is seen.
+at the end. Tributary 1 keeps its Cm and ``CM_SYNC`` except after a loss of OMFI lock, which clears
+both. The cases of OMFI lock also send a step whose bytes invert no bit, which matches no pattern,
+and the step of +1 with one bit of its CRC byte changed. Without a loss the first is rejected, and
+the second sets ``JC_CRC_STICKY[0]`` and is applied by the byte decision, since both bytes are
+valid for +1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 30 20 18
+   :widths: 18 14 26 16 14 12
 
    * - Loss
      - JC
      - Loss reaches the decoder
      - ``cm_next`` before, at the loss
      - ``CM_REJECT_STICKY[0]``
+     - ``JC_CRC_STICKY[0]``
    * - disable
      - step
      - one edge before the decode
      - 7600, 0
      - 1
+     - 0
    * - disable
      - step
      - on the decode edge
      - 7600, 0
      - 1
+     - 0
    * - disable
      - step
      - one edge after the decode
      - 7601, 0
      - 0
+     - 0
    * - disable
      - plain
      - on the decode edge
      - 7600, 0
+     - 0
      - 0
    * - slot set change
      - step
      - two edges before the decode
      - 7600, 0
      - 1
+     - 0
    * - slot set change
      - step
      - on the decode edge
      - 7600, 0
      - 1
+     - 0
    * - slot set change
      - step
      - one edge after the decode
      - 7601, 0
+     - 0
      - 0
    * - slot set change
      - plain
      - on the decode edge
      - 7600, 0
      - 0
+     - 0
+   * - OMFI lock
+     - step
+     - one edge before the decode
+     - 7600, 0
+     - 0
+     - 0
+   * - OMFI lock
+     - step
+     - on the decode edge
+     - 7600, 0
+     - 0
+     - 0
+   * - OMFI lock
+     - unmatched step
+     - on the decode edge
+     - 7600, 0
+     - 1
+     - 0
+   * - OMFI lock
+     - plain
+     - on the decode edge
+     - 7600, 0
+     - 0
+     - 0
+   * - OMFI lock
+     - step, bad CRC
+     - on the decode edge
+     - 7600, 0
+     - 0
+     - 1
 
 The test is the target ``cm-loss`` of ``tests/Makefile`` and runs in ``make tests-eco``, which gives
 it the patched copy::
@@ -233,8 +284,10 @@ bench does not compile (``ofa_oh_proc has no port trib_enable_q``), and ``make -
 not include it. It also passed in Verilator, built as for the sign-off bench.
 
 ``tests/eco_mutants/no_reject_on_loss.patch`` removes the term ``(lost & ~cm_plain)`` from
-``cm_reject_event``. Each mutant was applied after ``eco/rtl.patch`` to a copy of ``build/eco/src/rtl``
-and run with ``make -C tests cm-loss RTL_SOURCES=COPY``.
+``cm_reject_event``, and ``tests/eco_mutants/reject_on_omfi_loss.patch`` adds ``~mf_locked`` to
+``lost``, which gives a loss of OMFI lock the outcome of a disable. Each mutant was applied after
+``eco/rtl.patch`` to a copy of ``build/eco/src/rtl`` and run with ``make -C tests cm-loss
+RTL_SOURCES=COPY``.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +320,11 @@ and run with ``make -C tests cm-loss RTL_SOURCES=COPY``.
      - FAIL, 16
      - ``slot set change at decode edge -2, step JC: cm_next of tributary 0 reads 7600 then 7600
        around the loss, expected 7600 then 0``
+   * - ``reject_on_omfi_loss``
+     - FAIL, 6
+     - ``loss of OMFI lock at decode edge -1, step JC: 1 reject events of tributary 0, expected
+       0``, then the same and ``CM_REJECT_STICKY reads 1, expected 0`` on the decode edge for the
+       step and for the step with a bad CRC
    * - ``cm_sync_stuck``, ``data_in_first_multiframe``, ``loss_one_multiframe_late``
      - PASS
      - outside the bench (tributary 2, ``ofa_gmp``, ``ofa_port``)
@@ -275,13 +333,24 @@ and run with ``make -C tests cm-loss RTL_SOURCES=COPY``.
 review R35). Its hold ends on the shared edge, where the decoder in simulation takes the new value
 and in hardware would take the old one.
 
-Two cases are not checked. A slot set change that reaches the decoder one edge before the decode
+The cases of OMFI lock left every earlier mutant with the errors of the table. Driving
+``frm_in_frame`` one edge later made all five of them fail, for example ``loss of OMFI lock at
+decode edge +0, step JC: cm_next of tributary 0 reads 7600 then 7601 around the loss, expected 7600
+then 0``, so the check of ``cm_next`` shows where the loss landed.
+
+One case is not checked. A slot set change that reaches the decoder one edge before the decode
 ends its hold before the decode, while the stage ahead has taken the flag from before the loss. The
 step is then applied, ``cm_next`` reads 7601 with ``CM_SYNC`` at 0, and no reject is counted. The
 specification relies on the frame timing to keep a table copy away from every decode (design review
-R37), so the bench takes the change two edges before the decode instead. A loss of OMFI lock on the
-decode edge, driven once outside the test by holding ``frm_in_frame`` low, dropped the JC and left
-``CM_REJECT_STICKY`` clear. The interface specification (section Where requests meet) gave a loss
-of OMFI lock the same outcome as a disable, whereas the section Release 1.1 change of the
-specification and the RTL's term cover only the disable and the change. The interface specification
-now gives the RTL's outcome (design review R38), and no test checks it.
+R37), so the bench takes the change two edges before the decode instead.
+
+A loss of OMFI lock on the decode edge, first driven once outside the test by holding
+``frm_in_frame`` low, dropped the JC and left ``CM_REJECT_STICKY`` clear. The interface
+specification (section Where requests meet) then gave a loss of OMFI lock the same outcome as a
+disable, whereas the section Release 1.1 change of the specification and the RTL's term cover only
+the disable and the change. The interface specification now gives the RTL's outcome (design review
+R38). The loss wins, the JC is dropped, and its sticky bits are set as they would be without the
+loss. The four cases of OMFI lock on the decode edge check that row, and the RTL agrees with it in
+each. The row does not cover a loss one edge before the decode. There the bench expects the same
+sticky bits, because the JC was taken before the loss and the stage ahead of the decode is not
+cleared by a loss (specification, section Release 1.1 change), and the RTL agrees.
