@@ -493,5 +493,8 @@ at odds with the specification on a loss of OMFI lock (R38).
      - The interface specification (section Where requests meet) now gives
        the OMFI case a row of its own with the RTL's outcome. The RTL is
        unchanged.
-     - none at the pins. A run that held ``frm_in_frame`` low on the decode
-       edge of the cm-loss bench showed the RTL's outcome and is not kept.
+     - cm-loss unit test (bench record of release 1.1), which takes
+       ``frm_in_frame`` low so that the loss reaches the decoder on the
+       decode edge of an accepted step, a step that matches no pattern, a
+       plain value and a step with a bad CRC, and one edge before that of a
+       step. None at the pins.
