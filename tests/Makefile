@@ -13,7 +13,7 @@ BENCH := $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tb/ofa_bench_pkg.sv $(ROOT)/tb/ofa
 ROUNDS := 0 1 2 3
 ROTATIONS := 0 1 2 3 4
 
-.PHONY: all cases divider four-state latency cm-loss
+.PHONY: all cases divider four-state latency cm-loss decode-spacing
 
 all: divider four-state latency latency-8 latency-12
 
@@ -45,6 +45,22 @@ CM_LOSS_RTL = $(addprefix $(RTL_SOURCES)/,common/ofa_clock_mux.v common/ofa_cloc
 cm-loss: | $(BUILD)
 	printf '%s\n' $(KIT) $(CM_LOSS_RTL) $(ROOT)/tests/cm_loss/cm_loss_tb.sv > $(BUILD)/cm_loss.f
 	$(SIMULATE) $(BUILD)/cm_loss.f cm_loss_tb $(BUILD)/cm_loss.log
+
+# spacing of table copies and JC decodes, checked in every port's decoder by the full-chip bench of the
+# patched copy, in the runs that change slot sets. SPACING_WINDOW replaces the checker's window of clk_d2
+# cycles
+ECO_SOURCES ?= $(ROOT)/build/eco/src
+SPACING_RUNS := resync multiframe
+SPACING_BENCH := $(addprefix $(ECO_SOURCES)/tb/,fakeram_256x128.v ofa_bench_pkg.sv ofa_top_tb.sv)
+SPACING_CHECK := $(addprefix $(ROOT)/tests/frame_timing/,ofa_decode_spacing.sv ofa_decode_spacing_report.sv)
+
+decode-spacing: | $(BUILD)
+	printf '%s\n' +incdir+$(ECO_SOURCES)/tb $(KIT) $(call RTL,$(ECO_SOURCES)/rtl) $(SPACING_BENCH) $(SPACING_CHECK) \
+	  > $(BUILD)/decode_spacing.f
+	cd $(ROOT) && status=0; for run in $(SPACING_RUNS); do \
+	  $(SIMULATE) $(BUILD)/decode_spacing.f ofa_top_tb $(BUILD)/decode_spacing_$$run.log +test=$$run +period_ns=1.0 \
+	    +cases=$(ECO_SOURCES)/tests/cases $(if $(SPACING_WINDOW),+decode_window=$(SPACING_WINDOW)) || status=1; \
+	  grep '^decode spacing:' $(BUILD)/decode_spacing_$$run.log; done; exit $$status
 
 # the same on copies of the RTL with another N_TRIB as its default
 rtl%: | $(BUILD)
