@@ -236,9 +236,11 @@ images-eco: $(ECO_PORT)/eco.png
 	convert $< -resize 500x -strip -colors 16 doc/images/ofa_port_eco.png
 .PHONY: images-eco
 
-# the project's simulations of the divider, the reset, the write latency and the loss of Cm on the changed RTL
+# the project's simulations of the divider, the reset, the write latency, the loss of Cm and the spacing
+# of table copies and JC decodes on the changed RTL
 tests-eco: $(ECO_SOURCES)/applied
-	$(MAKE) -C tests divider four-state latency cm-loss RTL_SOURCES=$(ECO_SOURCES)/rtl BUILD=$(BUILD)/tests_eco
+	$(MAKE) -C tests divider four-state latency cm-loss decode-spacing RTL_SOURCES=$(ECO_SOURCES)/rtl \
+	  ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
 .PHONY: tests-eco
 
 # SLVT share of the changed partition and of the block over it
