@@ -342,7 +342,8 @@ One case is not checked. A slot set change that reaches the decoder one edge bef
 ends its hold before the decode, while the stage ahead has taken the flag from before the loss. The
 step is then applied, ``cm_next`` reads 7601 with ``CM_SYNC`` at 0, and no reject is counted. The
 specification relies on the frame timing to keep a table copy away from every decode (design review
-R37), so the bench takes the change two edges before the decode instead.
+R37), so the bench takes the change two edges before the decode instead. The full-chip runs check
+that timing (section `Spacing of table copies and decodes`_).
 
 A loss of OMFI lock on the decode edge, first driven once outside the test by holding
 ``frm_in_frame`` low, dropped the JC and left ``CM_REJECT_STICKY`` clear. The interface
@@ -354,3 +355,76 @@ loss. The four cases of OMFI lock on the decode edge check that row, and the RTL
 each. The row does not cover a loss one edge before the decode. There the bench expects the same
 sticky bits, because the JC was taken before the loss and the stage ahead of the decode is not
 cleared by a loss (specification, section Release 1.1 change), and the RTL agrees.
+
+Spacing of table copies and decodes
+-----------------------------------
+
+The decoder's stage ahead of the decode is not cleared by a loss, which is safe because a table copy
+that changes a tributary's slot set never comes near a JC decode of that tributary (specification,
+section Release 1.1 change, design review R37). ``tests/frame_timing/ofa_decode_spacing.sv`` checks
+this spacing in the full-chip runs of the patched copy. It is bound into ``ofa_oh_proc`` of every
+port, so the bench is unchanged. A table copy of tributary ``t`` is a CORE edge at which ``mf_start``
+and ``trib_changed[t]`` are high, and a decode of ``t`` is a CLK_D2 edge at which ``decode_select[t]``
+is high. Each event is paired with the nearest event of the other kind of the same tributary, and
+the run fails with an error when a pair lies within W CLK_D2 cycles, in either order. A spacing is
+the time between the two edges divided by the measured CLK_D2 period. A module bound into the bench
+adds up the four ports at the end of the run, prints the counts and the smallest spacing of each
+order, and fails the run when no pair was measured.
+
+W is 16 CLK_D2 cycles. A JC's overhead block is taken five CLK_D2 edges before its decode, and a
+copy reaches the decoder through ``changed_hold`` at most two edges after ``mf_start``, so a copy
+can act on a decode only when it comes at most 7 cycles before it, and 16 cycles cover that more
+than twice.
+
+The check is the target ``decode-spacing`` of ``tests/Makefile``, which ``make tests-eco`` runs. It
+starts the simulator from the repository root on the two runs that change slot sets, ``resync`` and
+``multiframe``, with ``+test=NAME +period_ns=1.0 +cases=build/eco/src/tests/cases``, and
+``SPACING_WINDOW`` replaces W. The counts include the first copy after OMFI lock, which gives every
+tributary of the table its slots. Both runs passed, in 12 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 27 27
+
+   * - Run
+     - Copies (after a decode)
+     - Decodes
+     - Smallest, decode then copy
+     - Smallest, copy then decode
+   * - ``resync``
+     - 21 (5)
+     - 64
+     - 123.0 (ports 0 and 3, tributary 3)
+     - 2,937.0 (port 3, tributary 2)
+   * - ``multiframe``
+     - 18 (2)
+     - 32
+     - 632.5 (port 1, tributary 2)
+     - 3,957.0 (port 2, tributary 0)
+
+The 123 cycles (246 CORE cycles) separate the decode of the JC from slot 79, in the last frame of
+the multiframe, and the copy at the next multiframe start, as the specification gives. No JC of a
+multiframe is decoded later than that one, and ``resync`` places every tributary's highest slot
+among the last slots. The result of ``resync``::
+
+   decode spacing: 21 table copies that change a slot set, 5 of them after a decode of the tributary, 64 JC decodes
+   decode spacing: decode then table copy, 5 pairs, smallest 123.0 clk_d2 cycles (ofa_top_tb.dut.u_port0.u_oh_proc.u_decode_spacing tributary 3)
+   decode spacing: table copy then decode, 21 pairs, smallest 2937.0 clk_d2 cycles (ofa_top_tb.dut.u_port3.u_oh_proc.u_decode_spacing tributary 2)
+   ofa_top_tb +test=resync +period_ns=1.0 +cases=ROOT/build/eco/src/tests/cases: BENCH PASS (exit 0, ...)
+
+With ``SPACING_WINDOW=200`` the check fails ``resync`` on ports 0 and 3, while ``multiframe``, whose
+smallest spacing is 632.5 cycles, still passes::
+
+   ERROR: tests/frame_timing/ofa_decode_spacing.sv:85: ofa_top_tb.dut.u_port0.u_oh_proc.u_decode_spacing tributary 3: decode then table copy 123.0 clk_d2 cycles apart, within the window of 200
+   TEST FAIL (2 table copies and JC decodes within the window)
+
+On ``framing``, whose table holds no slot, the check saw no copy and failed::
+
+   decode spacing: 0 table copies that change a slot set, 0 of them after a decode of the tributary, 0 JC decodes
+   ERROR: tests/frame_timing/ofa_decode_spacing_report.sv:17: decode spacing: no table copy that changes a slot set was measured against a JC decode
+   TEST FAIL (decode spacing not measured)
+
+The check covers the frame timing of the bench's runs only. A copy can happen only at a multiframe
+start and a JC only in the frame of its slot, so no run of the bench can bring the two within W, and
+the check was not seen to fail on a design that moves a copy next to a decode. The sign-off bench
+builds from ``designs/ofa_port_eco.json`` and does not include the check.

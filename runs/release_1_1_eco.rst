@@ -199,6 +199,9 @@ Project checks on the changed partition
   (allowed -85 to +10), as for release 1.0.1.
 * ``make tests-eco`` also runs the unit test of a loss on the edge of a JC decode (``cm_loss_tb``,
   design review R33), which passed.
+* ``make tests-eco`` also runs the check of the spacing of table copies and JC decodes in the
+  ``resync`` and ``multiframe`` runs (design review R37), which passed with 123 CLK_D2 cycles as the
+  smallest spacing.
 
 Not checked
 -----------
