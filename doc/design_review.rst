@@ -481,9 +481,13 @@ at odds with the specification on a loss of OMFI lock (R38).
        rule for every crossing.
      - The specification states both (sections Release 1.1 change and Crossings
        between CORE and the divided clocks).
-     - by reading. The cm-loss unit test shows the hazard outside the frame
-       timing: a table change that reaches the decoder one edge before a
-       step JC lets the step through unsynchronized.
+     - by reading, and the decode spacing check of the full-chip runs
+       (bench record of release 1.1), which fails a run in which a table
+       copy that changes a slot set comes within 16 CLK_D2 cycles of a JC
+       decode of that tributary. The smallest spacing seen is 123 cycles.
+       The cm-loss unit test shows the hazard outside the frame timing: a
+       table change that reaches the decoder one edge before a step JC lets
+       the step through unsynchronized.
    * - R38
      - low
      - The interface specification gave a loss of OMFI lock on the edge of a
