@@ -418,11 +418,16 @@ smallest spacing is 632.5 cycles, still passes::
    ERROR: tests/frame_timing/ofa_decode_spacing.sv:85: ofa_top_tb.dut.u_port0.u_oh_proc.u_decode_spacing tributary 3: decode then table copy 123.0 clk_d2 cycles apart, within the window of 200
    TEST FAIL (2 table copies and JC decodes within the window)
 
-On ``framing``, whose table holds no slot, the check saw no copy and failed::
+A run passes only if it measured a table change after a JC decode of the same tributary, since the
+first copy after lock follows no decode. On ``framing``, whose table holds no slot, and on
+``workload``, whose table is written once before lock, the check failed::
 
    decode spacing: 0 table copies that change a slot set, 0 of them after a decode of the tributary, 0 JC decodes
-   ERROR: tests/frame_timing/ofa_decode_spacing_report.sv:17: decode spacing: no table copy that changes a slot set was measured against a JC decode
+   ERROR: tests/frame_timing/ofa_decode_spacing_report.sv:17: decode spacing: no table change after a JC decode of its tributary was measured
    TEST FAIL (decode spacing not measured)
+
+   decode spacing: 16 table copies that change a slot set, 0 of them after a decode of the tributary, 16 JC decodes
+   ERROR: tests/frame_timing/ofa_decode_spacing_report.sv:17: decode spacing: no table change after a JC decode of its tributary was measured
 
 The check covers the frame timing of the bench's runs only. A copy can happen only at a multiframe
 start and a JC only in the frame of its slot, so no run of the bench can bring the two within W, and

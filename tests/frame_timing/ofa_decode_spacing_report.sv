@@ -12,9 +12,9 @@ module ofa_decode_spacing_report;
                  pairs[order], smallest[order], smallest_where[order]);
     end
 
-    // a run that measured no copy against a decode shows nothing
-    if (pairs[DECODE_FIRST] + pairs[COPY_FIRST] == 0) begin
-      $error("decode spacing: no table copy that changes a slot set was measured against a JC decode");
+    // the first copy after lock follows no decode, so only a later table change tests the timing
+    if (copies_in_service == 0 || pairs[DECODE_FIRST] == 0) begin
+      $error("decode spacing: no table change after a JC decode of its tributary was measured");
       $display("TEST FAIL (decode spacing not measured)");
     end else if (violations > 0) begin
       $display("TEST FAIL (%0d table copies and JC decodes within the window)", violations);
