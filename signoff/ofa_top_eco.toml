@@ -2,17 +2,16 @@ include = ["signoff/ofa_top.limits.toml", "signoff/ofa_top.sources.toml", "signo
 design = "designs/ofa_top_eco.json"
 patience = 3
 
-# release 1.1: the released top, unchanged, over the partition of the functional ECO; the layout is
+# the ECO release: the released top, unchanged, over the partition of the functional ECO; the layout is
 # the copy of the released DEF from which the ECO's GDS is streamed
 [files]
 synth = "build/ofa_top/synth/netlist.v"
 def = "build/ofa_top_eco/orfs/results/asap7/ofa_top/base/6_final.def"
 gds = "build/ofa_top_eco/final/ofa_top.gds"
 
-[frozen]
-start = "build/ofa_top/final/ofa_top.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the ECO changes the partition alone, so the top keeps its own netlist, placement, wires, pins and clock tree"
+# No [frozen] table: the ECO writes no layout of the top, whose DEF is the released one, so the top has
+# no start and final layout to compare. make check-top-unchanged holds the DEF to release 1.0.1's byte
+# for byte and the GDS in every cell but the partition.
 
 # Macros
 
@@ -35,4 +34,11 @@ name = "moved_top_shape"
 build = "klayout -b -r tests/faults/moved_top_shape.py"
 command = "make BUILD=build -o build/ofa_top/final/ofa_top.gds -o build/ofa_top_eco/final/ofa_top.gds check-top-unchanged"
 says = "check_top_unchanged: FAIL"
-needs = ["build/ofa_top/final/ofa_top.gds", "build/ofa_top_eco/final/ofa_top.gds"]
+needs = ["build/ofa_top/final/ofa_top.gds", "build/ofa_top_eco/final/ofa_top.gds", "build/ofa_top/final/ofa_top.def", "build/ofa_top_eco/orfs/results/asap7/ofa_top/base/6_final.def"]
+
+[[fault]]
+name = "changed_top_def"
+build = "python3 tests/faults/changed_top_def.py"
+command = "make BUILD=build -o build/ofa_top/final/ofa_top.gds -o build/ofa_top_eco/final/ofa_top.gds check-top-unchanged"
+says = "check_top_unchanged: DEF differs"
+needs = ["build/ofa_top/final/ofa_top.gds", "build/ofa_top_eco/final/ofa_top.gds", "build/ofa_top/final/ofa_top.def", "build/ofa_top_eco/orfs/results/asap7/ofa_top/base/6_final.def"]

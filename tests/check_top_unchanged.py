@@ -1,17 +1,37 @@
 #!/usr/bin/env python3
-# The top of release 1.1 against the top of release 1.0.1, in their GDS: the top cell's own shapes on
-# every layer and its instances (cell, place and orientation) must be the same, and so must every
-# cell below it but the partition, whose layout the ECO changes
+# The top of the ECO release against the top of release 1.0.1. The ECO writes no layout of the top, so
+# the top's DEF must be the released one byte for byte, and in the GDS the top cell's own shapes on
+# every layer and its instances (cell, place and orientation) must be the same, and so must every cell
+# below it but the partition, whose layout the ECO changes
 
+import argparse
 import sys
 
 import klayout.db as db
 
-released_path, changed_path, partition = sys.argv[1:4]
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="defs", nargs=2, required=True, metavar=("RELEASED", "CHANGED"))
+parser.add_argument("--gds", nargs=2, required=True, metavar=("RELEASED", "CHANGED"))
+parser.add_argument("--partition", required=True)
+arguments = parser.parse_args()
+partition = arguments.partition
+faults = []
+
+# DEF, byte for byte
+with open(arguments.defs[0], "rb") as file:
+    released_def = file.read().splitlines(keepends=True)
+with open(arguments.defs[1], "rb") as file:
+    changed_def = file.read().splitlines(keepends=True)
+if released_def != changed_def:
+    line = next((number for number, (old, new) in enumerate(zip(released_def, changed_def), 1) if old != new),
+                min(len(released_def), len(changed_def)) + 1)
+    faults.append(f"DEF differs from line {line} on ({len(released_def)} and {len(changed_def)} lines)")
+
+# GDS, all but the partition
 released = db.Layout()
-released.read(released_path)
+released.read(arguments.gds[0])
 changed = db.Layout()
-changed.read(changed_path)
+changed.read(arguments.gds[1])
 
 
 def instances(cell):
@@ -25,7 +45,6 @@ def shapes(layout, cell, info):
     return db.Region(cell.shapes(index))
 
 
-faults = []
 released_top = released.top_cell()
 changed_top = changed.top_cell()
 if released_top.name != changed_top.name:
@@ -69,6 +88,7 @@ for name in names:
 for fault in faults[:20]:
     print(f"check_top_unchanged: {fault}")
 if faults:
-    print(f"check_top_unchanged: FAIL, {len(faults)} differences in {checked} cells")
+    print(f"check_top_unchanged: FAIL, {len(faults)} differences in the DEF and {checked} cells of the GDS")
     sys.exit(1)
-print(f"check_top_unchanged: passes, {checked} cells and {len(layers)} layers the same, {partition} left out")
+print(f"check_top_unchanged: passes, DEF the same in {len(released_def)} lines, {checked} cells and "
+      f"{len(layers)} layers of the GDS the same, {partition} left out")

@@ -254,7 +254,9 @@ check-vt-eco: $(ECO_FINAL).odb $(TOP_FINAL).odb tests/check_vt.tcl
 	  status=$$?; grep -E '^(ofa_|block|check_vt)' $(BUILD)/vt_eco/ofa_top.log; exit $$status
 .PHONY: check-vt-eco
 
-# the top of release 1.1 against release 1.0.1's in the GDS, all but the partition
+# the top of the ECO release against release 1.0.1's: its DEF byte for byte, and its GDS all but the
+# partition
 check-top-unchanged: $(TOP_FINAL).gds $(TOP_ECO_FINAL).gds tests/check_top_unchanged.py
-	$(PYTHON_EXE) tests/check_top_unchanged.py $(TOP_FINAL).gds $(TOP_ECO_FINAL).gds ofa_port
+	$(PYTHON_EXE) tests/check_top_unchanged.py --def $(TOP_FINAL).def $(TOP_ECO_FLOW_RESULTS)/6_final.def \
+	  --gds $(TOP_FINAL).gds $(TOP_ECO_FINAL).gds --partition ofa_port
 .PHONY: check-top-unchanged
