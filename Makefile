@@ -481,9 +481,22 @@ tests:
 	$(MAKE) -C tests all
 .PHONY: tests
 
+# a whole run writes about 30 GB into the build folder, and the fault checks copy the project besides
+SIGNOFF_FREE_GB ?= 60
+free-space:
+	mkdir -p $(BUILD)
+	free=$$(df --output=avail -B 1G $(BUILD)/ | tail -1 | tr -d ' '); \
+	echo "free-space: $$free GB free in $(BUILD), $(SIGNOFF_FREE_GB) GB needed"; \
+	[ "$$free" -ge $(SIGNOFF_FREE_GB) ]
+.PHONY: free-space
+
 # every level from the RTL to GDS, the sign-off command on each, then the project's own checks;
 # each step runs, and the target fails if any of them failed
-signoff: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/ofa_port_eco.frozen.toml
+signoff: free-space
+	$(MAKE) signoff-levels
+.PHONY: signoff
+
+signoff-levels: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/ofa_port_eco.frozen.toml
 	status=0; \
 	signoff run signoff/ofa_port.toml --out $(SIGNOFF_OUT)/ofa_port || status=1; \
 	signoff run signoff/ofa_top.toml --out $(SIGNOFF_OUT)/ofa_top || status=1; \
@@ -495,7 +508,7 @@ signoff: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/ofa_port_
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff
+.PHONY: signoff-levels
 
 # the README's layout pictures, reduced from the final pictures of both levels
 images: $(PORT_FINAL).png $(TOP_FINAL).png
