@@ -63,13 +63,22 @@ $(ECO_RESULTS)/1_patch.odb: $(ECO_PORT)/plan.txt flow/eco/apply.tcl
 	$(ECO_LAYOUT) flow/eco/apply.tcl > $(ECO_LOGS)/1_patch.log 2>&1
 	grep "^eco:" $(ECO_LOGS)/1_patch.log
 
+# the added registers become scan flops, each stitched into a near chain of its clock; the shift
+# mode's hold repair after the route pads the new hops
+$(ECO_RESULTS)/1_scan.odb: $(ECO_RESULTS)/1_patch.odb flow/eco/scan.tcl
+	OFA_DB=$< OFA_OUT=$@ OFA_SDC=constraints/ofa_port/func.sdc OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
+	OFA_SCAN_CHAINS='$(SCAN_CHAINS_ofa_port)' OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt \
+	OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_scan.txt OFA_STITCHED=$(ECO_PORT)/stitched.txt \
+	$(ECO_LAYOUT) flow/eco/scan.tcl > $(ECO_LOGS)/1_scan.log 2>&1
+	grep "^eco:" $(ECO_LOGS)/1_scan.log
+
 # repair of the new cones on placement estimates
 $(ECO_PORT)/stamps/repair.sum: FORCE
 	$(call stamp,flow/eco/repair.tcl constraints/ofa_port/func.sdc,$(ECO_SETUP_MARGIN) $(DONT_USE))
 
-$(ECO_RESULTS)/1_repair.odb: $(ECO_RESULTS)/1_patch.odb $(ECO_PORT)/stamps/repair.sum
+$(ECO_RESULTS)/1_repair.odb: $(ECO_RESULTS)/1_scan.odb $(ECO_PORT)/stamps/repair.sum
 	OFA_DB=$< OFA_OUT=$@ OFA_SDC=constraints/ofa_port/func.sdc OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
-	OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_repair.txt \
+	OFA_TOUCHED=$(ECO_PORT)/touched_nets_scan.txt OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_repair.txt \
 	OFA_DONT_USE='$(DONT_USE)' OFA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_LAYOUT) flow/eco/repair.tcl > $(ECO_LOGS)/1_repair.log 2>&1
 	grep "^worst\|^RSZ\|INFO RSZ" $(ECO_LOGS)/1_repair.log | tail -12
 
