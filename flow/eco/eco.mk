@@ -136,9 +136,10 @@ $(ECO_FINAL).png: $(ECO_FINAL).odb flow/ofa_top/picture.tcl
 final-ofa_port_eco: $(ECO_FINAL).gds $(ECO_FINAL).png
 .PHONY: final-ofa_port_eco
 
-# the sign-off's [frozen] table, from the gates that the ECO removed
-signoff/ofa_port_eco.frozen.toml: $(ECO_RESULTS)/1_patch.odb flow/eco/frozen.py
-	python3 flow/eco/frozen.py $(ECO_PORT)/removed_cells.txt $(ECO_PORT)/added_registers.txt $@
+# the sign-off's [frozen] table, from the gates that the ECO removed, the registers that it added and
+# the chain hops that it rewired
+signoff/ofa_port_eco.frozen.toml: $(ECO_RESULTS)/1_scan.odb flow/eco/frozen.py
+	python3 flow/eco/frozen.py $(ECO_PORT)/removed_cells.txt $(ECO_PORT)/added_registers.txt $(ECO_PORT)/stitched.txt $@
 
 # views of the changed partition for the top, as for the released one
 $(ECO_VIEWS)/views.sum: $(ECO_FINAL).odb FORCE
