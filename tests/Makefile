@@ -79,6 +79,9 @@ latency-%: rtl%
 # deeper branch would otherwise take its neighbour's new value
 SCAN_NETLIST ?= $(ROOT)/build/ofa_port/final/ofa_port.v
 SCAN_TOP_NETLIST ?= $(ROOT)/build/ofa_top/final/ofa_top.v
+SCAN_TOP_PARTITION ?= $(ROOT)/tests/scan/ofa_port_scan_model.v
+SCAN_ARGS ?=
+SCAN_TOP_ARGS ?=
 
 .PHONY: scan scan-cells scan-top
 
@@ -93,11 +96,13 @@ scan-cells: | $(BUILD)
 scan: scan-cells
 	{ echo $(BUILD)/cells/primitives.v; for file in $(BUILD)/cells/?*_*.v; do echo "-v $$file"; done; \
 	  echo $(SCAN_NETLIST); echo $(ROOT)/tests/scan/scan_tb.sv; } > $(BUILD)/scan.f
-	$(SIMULATE) $(BUILD)/scan.f scan_tb $(BUILD)/scan.log +flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(SCAN_NETLIST))
+	$(SIMULATE) $(BUILD)/scan.f scan_tb $(BUILD)/scan.log +flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(SCAN_NETLIST)) $(SCAN_ARGS)
 
-# the top's chains, with each partition a single flop per chain from its scan model and the SRAM model
+# the top's chains, with each partition a single flop per chain from its scan model, or the partition's
+# own netlist, and the SRAM model
 scan-top: scan-cells
 	{ echo $(BUILD)/cells/primitives.v; for file in $(BUILD)/cells/?*_*.v; do echo "-v $$file"; done; \
-	  echo $(ROOT)/tb/fakeram_256x128.v; echo $(ROOT)/tests/scan/ofa_port_scan_model.v; \
+	  echo $(ROOT)/tb/fakeram_256x128.v; echo $(SCAN_TOP_PARTITION); \
 	  echo $(SCAN_TOP_NETLIST); echo $(ROOT)/tests/scan/scan_top_tb.sv; } > $(BUILD)/scan_top.f
-	$(SIMULATE) $(BUILD)/scan_top.f scan_top_tb $(BUILD)/scan_top.log +flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(SCAN_TOP_NETLIST))
+	$(SIMULATE) $(BUILD)/scan_top.f scan_top_tb $(BUILD)/scan_top.log +flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(SCAN_TOP_NETLIST)) \
+	  $(SCAN_TOP_ARGS)

@@ -228,10 +228,20 @@ models-check-eco: $(ECO_VIEW_FILES) final-ofa_top_eco
 	  MODELS_PORT_VIEWS=$(ECO_VIEWS) MODELS_TOP_VIEWS=$(TOP_ECO_VIEWS)
 .PHONY: models-check-eco
 
-# scan shift through every chain of the changed partition's netlist
+# scan shift through every chain of the changed partition's netlist, and through the released top with
+# that netlist in each of its four partitions, against the chain lengths after the ECO (specification,
+# section Scan)
+ECO_SCAN_LENGTHS ?= 1299 1298 1300 1300
+ECO_SCAN_ARGS = $(shell echo $(ECO_SCAN_LENGTHS) | awk '{ for (chain = 1; chain <= NF; chain++) printf " +$(1)%d=%s", chain - 1, $$chain }')
+
 scan-ofa_port_eco: $(ECO_FINAL).odb
-	$(MAKE) -C tests scan SCAN_NETLIST=$(ECO_FINAL).v
+	$(MAKE) -C tests scan SCAN_NETLIST=$(ECO_FINAL).v SCAN_ARGS='$(call ECO_SCAN_ARGS,length)'
 .PHONY: scan-ofa_port_eco
+
+scan-ofa_top_eco: $(ECO_FINAL).odb $(TOP_FINAL).odb
+	$(MAKE) -C tests scan-top BUILD=$(BUILD)/tests_eco SCAN_TOP_NETLIST=$(TOP_FINAL).v SCAN_TOP_PARTITION=$(ECO_FINAL).v \
+	  SCAN_TOP_ARGS="$(call ECO_SCAN_ARGS,port_length) +port_flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(ECO_FINAL).v)"
+.PHONY: scan-ofa_top_eco
 
 # every cell, pin and net that the ECO touched, for the run record
 runs/ofa_port_eco_changes.txt: $(ECO_FINAL).odb flow/eco/changes.py

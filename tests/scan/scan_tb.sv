@@ -79,6 +79,15 @@ module scan_tb;
         $display("chains %0d and 0 differ by more than one flop", chain);
         failures++;
       end
+
+    // lengths that the layout states, where given
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int expected;
+      if ($value$plusargs($sformatf("length%0d=%%d", chain), expected) && lengths[chain] != expected) begin
+        $display("chain %0d: %0d scan flops, %0d expected", chain, lengths[chain], expected);
+        failures++;
+      end
+    end
     $display("scan shift: %0d flops in %0d chains, %0d faults", total, CHAINS, failures);
     if (failures) $display("TEST FAIL");
     else $display("TEST PASS");

@@ -55,14 +55,22 @@ module scan_top_tb;
 
   // The top's own chains are scan flops that drive the next from QN, so a chain of n flops gives the
   // stream inverted when n is odd. A partition chain is one plain flop in the model, so it must come
-  // back after one shift and uninverted. The length is the one delay at which the whole stream after
+  // back after one shift and uninverted. With the partition's netlist in place of the model, the
+  // lengths of its four chains are given as +port_length0 to +port_length3, and those chains follow
+  // the same polarity rule as the top's. The length is the one delay at which the whole stream after
   // the first n - 1 shifts matches in either polarity, with no unknown bit left.
   task automatic check();
     int lengths [CHAINS];
     logic inverted [CHAINS];
+    int port_lengths [4];
+    int port_totals [4] = '{0, 0, 0, 0};
+    bit netlist = 1;
     int flops;
+    int port_flops;
     int total = 0;
     int failures = 0;
+    for (int chain = 0; chain < 4; chain++)
+      if (!$value$plusargs($sformatf("port_length%0d=%%d", chain), port_lengths[chain])) netlist = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       lengths[chain] = 0;
       for (int delay = 0; delay < CYCLES / 2 && lengths[chain] == 0; delay++)
@@ -82,8 +90,18 @@ module scan_top_tb;
       end else if (chain < FIRST_TOP_CHAIN) begin
         $display("chain %0d: through u_port%0d chain %0d, length %0d%s", chain, chain / 4, chain % 4,
                  lengths[chain], inverted[chain] ? ", inverted" : "");
-        if (lengths[chain] != 1 || inverted[chain]) begin
+        port_totals[chain / 4] += lengths[chain];
+        if (!netlist && (lengths[chain] != 1 || inverted[chain])) begin
           $display("chain %0d: the partition model holds one flop and no inversion", chain);
+          failures++;
+        end
+        if (netlist && lengths[chain] != port_lengths[chain % 4]) begin
+          $display("chain %0d: %0d flops through u_port%0d, its chain %0d holds %0d", chain, lengths[chain],
+                   chain / 4, chain % 4, port_lengths[chain % 4]);
+          failures++;
+        end
+        if (netlist && inverted[chain] != lengths[chain] % 2) begin
+          $display("chain %0d: polarity does not match %0d flops driving from QN", chain, lengths[chain]);
           failures++;
         end
       end else begin
@@ -101,6 +119,13 @@ module scan_top_tb;
       $display("top chains hold %0d scan flops, the netlist has %0d", total, flops);
       failures++;
     end
+    if ($value$plusargs("port_flops=%d", port_flops))
+      for (int port = 0; port < 4; port++)
+        if (port_totals[port] != port_flops) begin
+          $display("chains through u_port%0d hold %0d scan flops, its netlist has %0d", port, port_totals[port],
+                   port_flops);
+          failures++;
+        end
     for (int chain = FIRST_TOP_CHAIN + 1; chain < RING_CHAIN; chain++)
       if (lengths[chain] > lengths[FIRST_TOP_CHAIN] + 1 || lengths[chain] + 1 < lengths[FIRST_TOP_CHAIN]) begin
         $display("chains %0d and %0d differ by more than one flop", chain, FIRST_TOP_CHAIN);
