@@ -1526,14 +1526,51 @@ Synthesis inserts the top's clock gates from register load enables (section
 Scan
 ----
 
-Every flop but the reset synchronizers and the ``N_TRIB`` flops that the
-release 1.1 ECO adds (section `Release 1.1 change`_) is a scan flop. A partition has 4
+Every flop but the reset synchronizers is a scan flop. A partition has 4
 chains and the top 6 CORE chains and 1 RING chain, 23 in all, on
 ``scan_in[22:0]`` and ``scan_out[22:0]`` (interface specification, section
 Ports). Chains are split by clock (CORE with the dividers bypassed, RING),
 balanced in length and stitched by placement. Synthesis leaves the test enable
 of every clock gate tied low, and the layout connects it to ``test_mode`` so
 that every gated flop shifts.
+
+A partition chain passes the top through wires and buffers only, so chain
+``k`` of ``u_port{p}`` is the top's chain ``4p+k`` with the same length. From
+release 1.1.1 on, the ECO of release 1.1 stitches the four flops that it adds
+into partition chains 2 and 3 (section `Release 1.1 change`_), so that the
+partition's chains differ by up to two flops.
+
+.. list-table:: Scan chain lengths in flops
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chain
+     - Releases 1.0.1 and 1.1
+     - Release 1.1.1
+   * - Partition chain 0 (top chains 0, 4, 8, 12)
+     - 1,299
+     - 1,299
+   * - Partition chain 1 (top chains 1, 5, 9, 13)
+     - 1,298
+     - 1,298
+   * - Partition chain 2 (top chains 2, 6, 10, 14)
+     - 1,298
+     - 1,300
+   * - Partition chain 3 (top chains 3, 7, 11, 15)
+     - 1,298
+     - 1,300
+   * - Partition, all four chains
+     - 5,193
+     - 5,197
+   * - Top chains 16, 17, 19 and 21 (CORE)
+     - 2,026
+     - 2,026
+   * - Top chains 18 and 20 (CORE)
+     - 2,025
+     - 2,025
+   * - Top chain 22 (RING)
+     - 155
+     - 155
 
 
 RTL freeze
@@ -1620,13 +1657,13 @@ frame 79, is decoded about 250 words before the multiframe start, and the first
 JC of the new table follows the overhead of row 4 of frame 0, long after the
 loss.
 
-The change adds ``N_TRIB`` flops (four) to the partition and no port. The ECO
-places them as plain flops outside the scan chains, so that the chains and their
-lengths stay those of the released layout. Scan therefore does not load or
-observe them, and ATPG must take them as sequential state, which lowers the
-scan coverage of the decoder's clear logic. They take ``rst_core`` as a
-synchronous reset, as every other flop does. A new layout of the partition
-would make them scan flops.
+The change adds ``N_TRIB`` flops (four) to the partition and no port. They
+take ``rst_core`` as a synchronous reset, as every other flop does. Release
+1.1 places them as plain flops outside the scan chains. From release 1.1.1 on,
+the ECO makes them scan flops of the drive that synthesis chose, with SE on
+``scan_en``, and stitches each into the shorter of the two CORE chains that
+pass nearest, after that chain's nearest flop. Chains 2 and 3 of the partition
+take two each (section `Scan`_).
 
 
 Known limitations
