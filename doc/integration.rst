@@ -98,8 +98,10 @@ with the changed partition under the top has no failing endpoint (+49.4 ps of
 setup at SS, +10.1 ps of hold at FF), and the skew within each partition is
 43.4 ps at SS. Its views read within -1.6 and +1.2 ps of flat timing, and the
 top's model over them within the release's tolerance (``make
-models-check-eco``). The four flops that the ECO adds are not on a scan chain, so
-the chains are those of release 1.0.1 (section `Scan chains`_).
+models-check-eco``). The four flops that the ECO adds are not on a scan chain in
+release 1.1, so its chains are those of release 1.0.1. From release 1.1.1 on,
+the ECO stitches them into partition chains 2 and 3, 1,300 flops each (section
+`Scan chains`_).
 
 The top over the changed partition passed every check of the sign-off command
 but the frozen check, which the command cannot run on a layout that is
@@ -630,8 +632,10 @@ synchronizers is a scan flop, and the SRAMs are in no chain.
      - Chain ``k`` (0 to 3) of ``u_port{p}``. It passes the top through
        wires and buffers only, with no flop of the top.
      - ``clk_core``
-     - 1,299 in chain 0 and 1,298 in chains 1 to 3, 5,193 in one partition
-     - Sign-off at RTL freeze
+     - 1,299 in chain 0 and 1,298 in chains 1 to 3, 5,193 in one partition.
+       From release 1.1.1 on, 1,300 in chains 2 and 3, 5,197 in one partition.
+     - Sign-off at RTL freeze, Scan flops for the registers of the release 1.1
+       ECO
    * - 16 to 21
      - The top's CORE chains, balanced to within one flop
      - ``clk_core``
@@ -661,7 +665,10 @@ The scan test shifts a random stream through every chain of the routed
 partition, 5,193 flops. The top's scan test shifts through the 12,309 flops of
 its seven chains and the wiring of the partition chains, with each partition
 chain modelled as one flop. Both passed with 0 faults in the final run (run
-record Sign-off at RTL freeze). Capture is not simulated and not constrained,
+record Sign-off at RTL freeze). From release 1.1.1 on, the top's scan test also
+runs with the ECO partition's netlist in all four ports, through all 23 chains
+at their full lengths (run record Scan flops for the registers of the release
+1.1 ECO). Capture is not simulated and not constrained,
 and no pattern tests the logic between the chains.
 
 
