@@ -155,12 +155,37 @@ both, and a stated length off by one fails the top's::
 The scan tests of release 1.0.1 (``make scan-ofa_port`` and ``make
 scan-ofa_top``, with the one-flop partition model) still pass.
 
+Project checks
+--------------
+
+The project's checks of the changed partition were run again on this layout:
+
+.. list-table:: Project checks, release 1.1 ECO before and after the change
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Before
+     - After
+   * - ``make check-vt-eco``, SLVT share of the partition and the block
+     - 2.40%, 2.66%
+     - 2.33%, 2.62%
+   * - ``make partition-clocks-eco``, latest arrival at SS, direct and divided
+     - 237.6 ps, 257.8 ps
+     - 237.8 ps, 258.3 ps
+   * - ``make flat-timing-eco``, setup at SS and hold at FF
+     - +49.4 ps, +10.1 ps
+     - +49.4 ps, +10.1 ps
+   * - ``make flat-clocks-eco``, skew within each partition and over both
+       levels at SS
+     - 43.4 ps, 84.7 ps
+     - 43.9 ps, 85.2 ps
+
 Not checked
 -----------
 
 * Only the frozen, equivalence and timing groups of the sign-off command were
   run. The whole sign-off of the partition and of the top over it, with the
   goals and the record, is still to run.
-* Flat timing and clocks over both levels, the SLVT share and the timing models
-  were not rerun on this layout.
+* The timing models (``make models-check-eco``) were not compared again.
 * Capture is not simulated, and no pattern tests the logic between the chains.
