@@ -63,13 +63,22 @@ $(ECO_RESULTS)/1_patch.odb: $(ECO_PORT)/plan.txt flow/eco/apply.tcl
 	$(ECO_LAYOUT) flow/eco/apply.tcl > $(ECO_LOGS)/1_patch.log 2>&1
 	grep "^eco:" $(ECO_LOGS)/1_patch.log
 
+# the added registers become scan flops, each stitched into a near chain of its clock; the shift
+# mode's hold repair after the route pads the new hops
+$(ECO_RESULTS)/1_scan.odb: $(ECO_RESULTS)/1_patch.odb flow/eco/scan.tcl
+	OFA_DB=$< OFA_OUT=$@ OFA_SDC=constraints/ofa_port/func.sdc OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
+	OFA_SCAN_CHAINS='$(SCAN_CHAINS_ofa_port)' OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt \
+	OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_scan.txt OFA_STITCHED=$(ECO_PORT)/stitched.txt \
+	$(ECO_LAYOUT) flow/eco/scan.tcl > $(ECO_LOGS)/1_scan.log 2>&1
+	grep "^eco:" $(ECO_LOGS)/1_scan.log
+
 # repair of the new cones on placement estimates
 $(ECO_PORT)/stamps/repair.sum: FORCE
 	$(call stamp,flow/eco/repair.tcl constraints/ofa_port/func.sdc,$(ECO_SETUP_MARGIN) $(DONT_USE))
 
-$(ECO_RESULTS)/1_repair.odb: $(ECO_RESULTS)/1_patch.odb $(ECO_PORT)/stamps/repair.sum
+$(ECO_RESULTS)/1_repair.odb: $(ECO_RESULTS)/1_scan.odb $(ECO_PORT)/stamps/repair.sum
 	OFA_DB=$< OFA_OUT=$@ OFA_SDC=constraints/ofa_port/func.sdc OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
-	OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_repair.txt \
+	OFA_TOUCHED=$(ECO_PORT)/touched_nets_scan.txt OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_repair.txt \
 	OFA_DONT_USE='$(DONT_USE)' OFA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_LAYOUT) flow/eco/repair.tcl > $(ECO_LOGS)/1_repair.log 2>&1
 	grep "^worst\|^RSZ\|INFO RSZ" $(ECO_LOGS)/1_repair.log | tail -12
 
@@ -127,9 +136,10 @@ $(ECO_FINAL).png: $(ECO_FINAL).odb flow/ofa_top/picture.tcl
 final-ofa_port_eco: $(ECO_FINAL).gds $(ECO_FINAL).png
 .PHONY: final-ofa_port_eco
 
-# the sign-off's [frozen] table, from the gates that the ECO removed
-signoff/ofa_port_eco.frozen.toml: $(ECO_RESULTS)/1_patch.odb flow/eco/frozen.py
-	python3 flow/eco/frozen.py $(ECO_PORT)/removed_cells.txt $(ECO_PORT)/added_registers.txt $@
+# the sign-off's [frozen] table, from the gates that the ECO removed, the registers that it added and
+# the chain hops that it rewired
+signoff/ofa_port_eco.frozen.toml: $(ECO_RESULTS)/1_scan.odb flow/eco/frozen.py
+	python3 flow/eco/frozen.py $(ECO_PORT)/removed_cells.txt $(ECO_PORT)/added_registers.txt $(ECO_PORT)/stitched.txt $@
 
 # views of the changed partition for the top, as for the released one
 $(ECO_VIEWS)/views.sum: $(ECO_FINAL).odb FORCE
@@ -218,10 +228,20 @@ models-check-eco: $(ECO_VIEW_FILES) final-ofa_top_eco
 	  MODELS_PORT_VIEWS=$(ECO_VIEWS) MODELS_TOP_VIEWS=$(TOP_ECO_VIEWS)
 .PHONY: models-check-eco
 
-# scan shift through every chain of the changed partition's netlist
+# scan shift through every chain of the changed partition's netlist, and through the released top with
+# that netlist in each of its four partitions, against the chain lengths after the ECO (specification,
+# section Scan)
+ECO_SCAN_LENGTHS ?= 1299 1298 1300 1300
+ECO_SCAN_ARGS = $(shell echo $(ECO_SCAN_LENGTHS) | awk '{ for (chain = 1; chain <= NF; chain++) printf " +$(1)%d=%s", chain - 1, $$chain }')
+
 scan-ofa_port_eco: $(ECO_FINAL).odb
-	$(MAKE) -C tests scan SCAN_NETLIST=$(ECO_FINAL).v
+	$(MAKE) -C tests scan SCAN_NETLIST=$(ECO_FINAL).v SCAN_ARGS='$(call ECO_SCAN_ARGS,length)'
 .PHONY: scan-ofa_port_eco
+
+scan-ofa_top_eco: $(ECO_FINAL).odb $(TOP_FINAL).odb
+	$(MAKE) -C tests scan-top BUILD=$(BUILD)/tests_eco SCAN_TOP_NETLIST=$(TOP_FINAL).v SCAN_TOP_PARTITION=$(ECO_FINAL).v \
+	  SCAN_TOP_ARGS="$(call ECO_SCAN_ARGS,port_length) +port_flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(ECO_FINAL).v)"
+.PHONY: scan-ofa_top_eco
 
 # every cell, pin and net that the ECO touched, for the run record
 runs/ofa_port_eco_changes.txt: $(ECO_FINAL).odb flow/eco/changes.py
