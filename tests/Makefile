@@ -15,7 +15,7 @@ ROTATIONS := 0 1 2 3 4
 
 .PHONY: all cases divider four-state latency cm-loss decode-spacing
 
-all: divider four-state latency latency-8 latency-12
+all: divider four-state latency latency-8 latency-12 silicon-order silicon-order-latency
 
 cases:
 	python3 $(ROOT)/model/gen_cases.py
@@ -61,6 +61,76 @@ decode-spacing: | $(BUILD)
 	  $(SIMULATE) $(BUILD)/decode_spacing.f ofa_top_tb $(BUILD)/decode_spacing_$$run.log +test=$$run +period_ns=1.0 \
 	    +cases=$(ECO_SOURCES)/tests/cases $(if $(SPACING_WINDOW),+decode_window=$(SPACING_WINDOW)) || status=1; \
 	  grep '^decode spacing:' $(BUILD)/decode_spacing_$$run.log; done; exit $$status
+
+# the bench in silicon's order at every shared edge: a clock model bound into each divider raises
+# CLK_D2 and CLK_D4 in the CORE edge's own scheduling step, before any nonblocking update. ORDER_SOURCES
+# holds the rtl/, tb/ and tests/cases of the release under test. CLOCK_MODEL=none gives the RTL's own
+# order, and late a model one edge behind the dividers
+ORDER_SOURCES ?= $(ROOT)
+ORDER_RUNS ?= workload framing multiframe egress registers resets reset_min div_sync overhead counters cm_steps
+ORDER_EXTRA_RUNS ?=
+ORDER_SPACING_RUNS ?=
+CLOCK_MODEL ?= silicon
+ORDER_DIR := $(ROOT)/tests/silicon_order
+ORDER_MODEL := $(addprefix $(ORDER_DIR)/,ofa_clock_model.sv ofa_clock_model_report.sv)
+ORDER_BENCH = +incdir+$(ORDER_SOURCES)/tb $(KIT) $(call RTL,$(ORDER_SOURCES)/rtl) \
+	$(addprefix $(ORDER_SOURCES)/tb/,fakeram_256x128.v ofa_bench_pkg.sv ofa_top_tb.sv) $(ORDER_MODEL) $(ORDER_DIR)/ofa_clock_model_bench.sv
+ORDER_UNIT := $(addprefix $(ORDER_SOURCES)/rtl/common/,ofa_clock_mux.v ofa_clock_divider.v) $(ORDER_MODEL) $(ORDER_DIR)/silicon_order_tb.sv
+
+.PHONY: silicon-order silicon-order-unit silicon-order-proof silicon-order-divider silicon-order-bench \
+	silicon-order-latency silicon-order-cm-loss
+
+silicon-order: silicon-order-unit silicon-order-proof silicon-order-divider silicon-order-bench
+
+# a CLK_D2 flop takes the old value of a CORE register that moves on the shared edge under the model,
+# and the new one without it
+silicon-order-unit: | $(BUILD)
+	printf '%s\n' $(KIT) $(ORDER_UNIT) > $(BUILD)/silicon_order_unit.f
+	$(SIMULATE) $(BUILD)/silicon_order_unit.f silicon_order_tb $(BUILD)/silicon_order_unit.log +clock_model=silicon +expect=old
+	$(SIMULATE) $(BUILD)/silicon_order_unit.f silicon_order_tb $(BUILD)/silicon_order_unit_rtl.log +clock_model=none +expect=new
+
+# the model's check must fail on the late model, in the divider run and in a full-chip run
+silicon-order-proof: | $(BUILD)
+	printf '%s\n' $(KIT) $(call RTL,$(ORDER_SOURCES)/rtl) $(ORDER_SOURCES)/tb/fakeram_256x128.v $(ORDER_MODEL) \
+	  $(ORDER_DIR)/divider_report.sv $(ROOT)/tests/divider/divider_tb.sv > $(BUILD)/silicon_order_divider.f
+	printf '%s\n' $(ORDER_BENCH) > $(BUILD)/silicon_order_bench.f
+	printf '%s\n' $(ORDER_BENCH) $(SPACING_CHECK) > $(BUILD)/silicon_order_spacing.f
+	! $(SIMULATE) $(BUILD)/silicon_order_divider.f divider_tb $(BUILD)/silicon_order_late_divider.log +clock_model=late
+	cd $(ROOT) && ! $(SIMULATE) $(BUILD)/silicon_order_bench.f ofa_top_tb $(BUILD)/silicon_order_late_framing.log \
+	  +test=framing +period_ns=1.0 +cases=$(ORDER_SOURCES)/tests/cases +clock_model=late
+	for log in divider framing; do \
+	  grep -m 3 'is [01], the divider gives\|rose after' $(BUILD)/silicon_order_late_$$log.log || exit 1; \
+	  grep '^clock model:' $(BUILD)/silicon_order_late_$$log.log || exit 1; done
+
+# the divider phase run, test_mode included
+silicon-order-divider: silicon-order-proof
+	$(SIMULATE) $(BUILD)/silicon_order_divider.f divider_tb $(BUILD)/silicon_order_divider.log +clock_model=$(CLOCK_MODEL)
+	grep '^clock model:' $(BUILD)/silicon_order_divider.log
+
+# the runs of ORDER_SPACING_RUNS also carry the decode spacing check
+silicon-order-bench: silicon-order-proof
+	cd $(ROOT) && status=0; for run in $(ORDER_RUNS) $(ORDER_EXTRA_RUNS); do \
+	  list=$(BUILD)/silicon_order_bench.f; \
+	  case " $(ORDER_SPACING_RUNS) " in *" $$run "*) list=$(BUILD)/silicon_order_spacing.f;; esac; \
+	  start=$$(date +%s%N); \
+	  $(SIMULATE) $$list ofa_top_tb $(BUILD)/silicon_order_$$run.log +test=$$run +period_ns=1.0 \
+	    +cases=$(ORDER_SOURCES)/tests/cases +clock_model=$(CLOCK_MODEL) || status=1; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); echo "$$run: $$((tenths / 10)).$$((tenths % 10)) s"; \
+	  grep -h '^clock model:\|^div_sync:\|^decode spacing:' $(BUILD)/silicon_order_$$run.log; done; exit $$status
+
+# the write latency and, on the patched copy alone, the loss of Cm against a JC decode, in the same order
+silicon-order-latency: | $(BUILD)
+	printf '%s\n' $(ORDER_BENCH) $(ROOT)/tests/latency/latency_tb.sv > $(BUILD)/silicon_order_latency.f
+	cd $(ROOT) && status=0; for round in $(ROUNDS); do for rotation in $(ROTATIONS); do \
+	  $(SIMULATE) $(BUILD)/silicon_order_latency.f latency_tb $(BUILD)/silicon_order_latency_$$round$$rotation.log \
+	    +test=latency +case=latency +round=$$round +rotation=$$rotation +period_ns=1.0 \
+	    +cases=$(ORDER_SOURCES)/tests/cases +clock_model=$(CLOCK_MODEL) || status=1; done; done; exit $$status
+
+silicon-order-cm-loss: | $(BUILD)
+	printf '%s\n' $(KIT) $(CM_LOSS_RTL) $(ORDER_MODEL) $(ORDER_DIR)/cm_loss_report.sv $(ROOT)/tests/cm_loss/cm_loss_tb.sv \
+	  > $(BUILD)/silicon_order_cm_loss.f
+	$(SIMULATE) $(BUILD)/silicon_order_cm_loss.f cm_loss_tb $(BUILD)/silicon_order_cm_loss.log +clock_model=$(CLOCK_MODEL)
+	grep '^clock model:' $(BUILD)/silicon_order_cm_loss.log
 
 # the same on copies of the RTL with another N_TRIB as its default
 rtl%: | $(BUILD)
