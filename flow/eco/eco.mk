@@ -241,7 +241,17 @@ images-eco: $(ECO_PORT)/eco.png
 tests-eco: $(ECO_SOURCES)/applied
 	$(MAKE) -C tests divider four-state latency cm-loss decode-spacing RTL_SOURCES=$(ECO_SOURCES)/rtl \
 	  ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
+	$(MAKE) silicon-order-eco
+	$(MAKE) -C tests silicon-order-latency silicon-order-cm-loss $(ECO_ORDER)
 .PHONY: tests-eco
+
+# the changed RTL and bench in silicon's order, with the resync run and the decode spacing check
+ECO_ORDER = RTL_SOURCES=$(ECO_SOURCES)/rtl ECO_SOURCES=$(ECO_SOURCES) ORDER_SOURCES=$(ECO_SOURCES) \
+	ORDER_EXTRA_RUNS=resync ORDER_SPACING_RUNS='resync multiframe' BUILD=$(BUILD)/tests_eco
+
+silicon-order-eco: $(ECO_SOURCES)/applied
+	$(MAKE) -C tests silicon-order $(ECO_ORDER)
+.PHONY: silicon-order-eco
 
 # SLVT share of the changed partition and of the block over it
 check-vt-eco: $(ECO_FINAL).odb $(TOP_FINAL).odb tests/check_vt.tcl
