@@ -448,14 +448,18 @@ all: final-ofa_port views place-ofa_top
 .PHONY: all
 
 # CI: the sign-off command's first checks on both levels and on release 1.1's patched partition, the
+# bench of release 1.1 in silicon's order and the traffic runs of release 1.0.1 in that order, the
 # partition through placement with its equivalence, the early constraint check on every level, and
 # the floorplan and scan targets
 SIGNOFF_OUT := $(BUILD)/signoff
+ORDER_CI_RUNS := workload framing multiframe div_sync
 ci:
 	signoff run signoff/ofa_port.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ofa_port.ci
 	signoff run signoff/ofa_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ofa_top.ci
 	$(MAKE) eco-sources
 	signoff run signoff/ofa_port_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ofa_port_eco.ci
+	$(MAKE) silicon-order-eco
+	$(MAKE) -C tests silicon-order ORDER_RUNS='$(ORDER_CI_RUNS)'
 	$(MAKE) place-ofa_port
 	$(MAKE) equivalence-ofa_port
 	signoff run signoff/ofa_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ofa_port.early
