@@ -163,12 +163,19 @@ The div_sync run pulses ``div_sync`` at each CLK_D4 phase while every port carri
 bench checks every egress word and overhead block. A monitor bound into the bench counts each pulse's
 stretch and traffic over the next 32 CORE cycles, and fails the div_sync run unless a realignment
 happens in traffic. In silicon's order on release 1.1, four of the five pulses after reset stretched
-the clocks, each with 109 to 116 input words and 48 to 56 egress words in its window. The fourth pulse
-fell at the phase that needs no stretch, as the specification's realignment table gives::
+the clocks, each with 109 to 116 input words and 48 to 56 egress words in its window, and the run
+passed. The fourth pulse fell at the phase that needs no stretch, as the specification's realignment
+table gives::
 
    div_sync ending at 84942.0 ns: CLK_D2 stretched by 1 and CLK_D4 by 3 CORE cycles, 114 input, 53 egress and 0 overhead words in the next 32 CORE cycles
    div_sync ending at 85562.0 ns: CLK_D2 stretched by 0 and CLK_D4 by 0 CORE cycles, 117 input, 56 egress and 0 overhead words in the next 32 CORE cycles
    div_sync: 6 pulses, 4 realigned the dividers out of reset, 4 of them in traffic
+
+With the window cut to 2 CORE cycles (``+div_sync_window=2``, in ``silicon-order-proof``), shorter
+than any stretch, the monitor failed the run as it must::
+
+   div_sync: 6 pulses, 0 realigned the dividers out of reset, 0 of them in traffic
+   TEST FAIL (div_sync realigned nothing in traffic)
 
 The decode spacing check ran in the resync and multiframe runs of release 1.1 in both orders. The
 order moved the JC decodes by one CLK_D2 cycle against the CORE table copies, since a CORE event set

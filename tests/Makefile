@@ -89,7 +89,8 @@ silicon-order-unit: | $(BUILD)
 	$(SIMULATE) $(BUILD)/silicon_order_unit.f silicon_order_tb $(BUILD)/silicon_order_unit.log +clock_model=silicon +expect=old
 	$(SIMULATE) $(BUILD)/silicon_order_unit.f silicon_order_tb $(BUILD)/silicon_order_unit_rtl.log +clock_model=none +expect=new
 
-# the model's check must fail on the late model, in the divider run and in a full-chip run
+# the model's check must fail on the late model, in the divider run and in a full-chip run, and the
+# div_sync monitor on a window too short to see a stretch
 silicon-order-proof: | $(BUILD)
 	printf '%s\n' $(KIT) $(call RTL,$(ORDER_SOURCES)/rtl) $(ORDER_SOURCES)/tb/fakeram_256x128.v $(ORDER_MODEL) \
 	  $(ORDER_DIR)/divider_report.sv $(ROOT)/tests/divider/divider_tb.sv > $(BUILD)/silicon_order_divider.f
@@ -98,6 +99,9 @@ silicon-order-proof: | $(BUILD)
 	! $(SIMULATE) $(BUILD)/silicon_order_divider.f divider_tb $(BUILD)/silicon_order_late_divider.log +clock_model=late
 	cd $(ROOT) && ! $(SIMULATE) $(BUILD)/silicon_order_bench.f ofa_top_tb $(BUILD)/silicon_order_late_framing.log \
 	  +test=framing +period_ns=1.0 +cases=$(ORDER_SOURCES)/tests/cases +clock_model=late
+	cd $(ROOT) && ! $(SIMULATE) $(BUILD)/silicon_order_bench.f ofa_top_tb $(BUILD)/silicon_order_short_div_sync.log \
+	  +test=div_sync +period_ns=1.0 +cases=$(ORDER_SOURCES)/tests/cases +div_sync_window=2
+	grep '^div_sync:' $(BUILD)/silicon_order_short_div_sync.log
 	for log in divider framing; do \
 	  grep -m 3 'is [01], the divider gives\|rose after' $(BUILD)/silicon_order_late_$$log.log || exit 1; \
 	  grep '^clock model:' $(BUILD)/silicon_order_late_$$log.log || exit 1; done

@@ -3,7 +3,13 @@
 module ofa_clock_model_traffic;
 
   localparam int PORTS = 4;
-  localparam int WINDOW = 32;
+
+  // +div_sync_window shortens the window below the stretch, which must fail the div_sync run
+  int window_cycles;
+
+  initial
+    if (!$value$plusargs("div_sync_window=%d", window_cycles))
+      window_cycles = 32;
 
   int pulses;
   int realigned;
@@ -49,7 +55,7 @@ module ofa_clock_model_traffic;
     end
     if (div_sync_last === 1'b1 && ofa_top_tb.div_sync === 1'b0) begin
       pulses++;
-      window = WINDOW;
+      window = window_cycles;
       pulse_time = $realtime;
       input_words = 0;
       egress_words = 0;
@@ -86,7 +92,7 @@ module ofa_clock_model_traffic;
       realigned_in_traffic++;
     if (armed)
       $display("div_sync ending at %0.1f ns: CLK_D2 stretched by %0d and CLK_D4 by %0d CORE cycles, %0d input, %0d egress and %0d overhead words in the next %0d CORE cycles",
-               pulse_time, eg_stretch, oh_stretch, input_words, egress_words, overhead_words, WINDOW);
+               pulse_time, eg_stretch, oh_stretch, input_words, egress_words, overhead_words, window_cycles);
     else
       $display("div_sync ending at %0.1f ns, in reset", pulse_time);
   endfunction
