@@ -62,6 +62,44 @@ decode-spacing: | $(BUILD)
 	    +cases=$(ECO_SOURCES)/tests/cases $(if $(SPACING_WINDOW),+decode_window=$(SPACING_WINDOW)) || status=1; \
 	  grep '^decode spacing:' $(BUILD)/decode_spacing_$$run.log; done; exit $$status
 
+# clock-domain crossings of the patched copy: the generator lists every register pair on different clocks
+# and writes the monitor, which the full-chip runs carry. The released RTL is listed too, for the pairs that
+# the ECO adds. CROSSING_LIST names another file list to run the bench with (it must not name the monitor)
+CROSSING_RUNS := framing workload multiframe resync div_sync overhead registers counters cm_steps egress resets reset_min
+CROSSING_MONITOR := $(ROOT)/tests/crossings/ofa_crossing_monitor.sv
+CROSSING_LIST ?= $(BUILD)/crossings_bench.f
+
+.PHONY: crossings crossing-list crossing-runs $(addprefix crossing-,$(CROSSING_RUNS))
+
+crossing-list: | $(BUILD)
+	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(ECO_SOURCES)/rtl --work $(BUILD)/crossings \
+	  --monitor $(CROSSING_MONITOR)
+	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(ROOT)/rtl --work $(BUILD)/crossings_released
+	printf '%s\n' +incdir+$(ECO_SOURCES)/tb $(KIT) $(call RTL,$(ECO_SOURCES)/rtl) $(SPACING_BENCH) \
+	  > $(BUILD)/crossings_bench.f
+
+$(addprefix crossing-,$(CROSSING_RUNS)): crossing-%: crossing-list
+	cat $(CROSSING_LIST) > $(BUILD)/crossings_$*.f
+	echo $(CROSSING_MONITOR) >> $(BUILD)/crossings_$*.f
+	cd $(ROOT) && $(SIMULATE) $(BUILD)/crossings_$*.f ofa_top_tb $(BUILD)/crossings_$*.log +test=$* +period_ns=1.0 \
+	  +cases=$(ECO_SOURCES)/tests/cases
+
+crossing-runs: $(addprefix crossing-,$(CROSSING_RUNS))
+
+crossings: crossing-runs
+	python3 $(ROOT)/tests/crossings/tabulate.py --crossings $(BUILD)/crossings/crossings.json \
+	  --released $(BUILD)/crossings_released/crossings.json --logs $(BUILD) --runs $(CROSSING_RUNS) \
+	  | tee $(BUILD)/crossings.txt
+
+# the generator must stop on a register whose clock it cannot trace: a copy of the RTL with a flop on scan_en
+.PHONY: crossings-fault
+
+crossings-fault: | $(BUILD)
+	rm -rf $(BUILD)/crossings_fault && mkdir -p $(BUILD)/crossings_fault && cp -r $(ECO_SOURCES)/rtl $(BUILD)/crossings_fault/
+	patch -p1 -s -d $(BUILD)/crossings_fault < $(ROOT)/tests/crossings/unknown_clock.patch
+	if python3 $(ROOT)/tests/crossings/crossings.py --rtl $(BUILD)/crossings_fault/rtl --work $(BUILD)/crossings_fault/work; \
+	then echo "crossings-fault: the flop on scan_en passed"; exit 1; fi
+
 # the same on copies of the RTL with another N_TRIB as its default
 rtl%: | $(BUILD)
 	rm -rf $(BUILD)/$@ && cp -r $(ROOT)/rtl $(BUILD)/$@

@@ -243,6 +243,11 @@ tests-eco: $(ECO_SOURCES)/applied
 	  ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
 .PHONY: tests-eco
 
+# the clock-domain crossings of the changed RTL and the full-chip runs that present data across each
+crossings: $(ECO_SOURCES)/applied
+	$(MAKE) -C tests crossings ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
+.PHONY: crossings
+
 # SLVT share of the changed partition and of the block over it
 check-vt-eco: $(ECO_FINAL).odb $(TOP_FINAL).odb tests/check_vt.tcl
 	mkdir -p $(BUILD)/vt_eco
