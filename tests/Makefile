@@ -134,32 +134,40 @@ silicon-order-cm-loss: | $(BUILD)
 
 # clock-domain crossings of the patched copy: the generator lists every register pair on different clocks
 # and writes the monitor, which the full-chip runs carry. The released RTL is listed too, for the pairs that
-# the ECO adds. CROSSING_LIST names another file list to run the bench with (it must not name the monitor)
+# the ECO adds. CROSSING_LIST names another file list to run the bench with (it must not name the monitor),
+# CROSSING_ARGS more plusargs and CROSSING_WORK the generator's folder
 CROSSING_RUNS := framing workload multiframe resync div_sync overhead registers counters cm_steps egress resets reset_min
 CROSSING_MONITOR := $(ROOT)/tests/crossings/ofa_crossing_monitor.sv
-CROSSING_LIST ?= $(BUILD)/crossings_bench.f
+CROSSING_WORK ?= $(BUILD)/crossings
+CROSSING_LIST ?= $(CROSSING_WORK)/bench.f
+CROSSING_SOURCES = $(ROOT)/tests/crossings/crossings.py $(call RTL,$(ECO_SOURCES)/rtl) $(call RTL,$(ROOT)/rtl)
 
-.PHONY: crossings crossing-list crossing-runs $(addprefix crossing-,$(CROSSING_RUNS))
+.PHONY: crossings crossings-silicon-order crossing-list $(addprefix crossing-,$(CROSSING_RUNS))
 
-crossing-list: | $(BUILD)
-	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(ECO_SOURCES)/rtl --work $(BUILD)/crossings \
+$(CROSSING_WORK)/crossings.json: $(CROSSING_SOURCES)
+	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(ECO_SOURCES)/rtl --work $(CROSSING_WORK) \
 	  --monitor $(CROSSING_MONITOR)
-	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(ROOT)/rtl --work $(BUILD)/crossings_released
-	printf '%s\n' +incdir+$(ECO_SOURCES)/tb $(KIT) $(call RTL,$(ECO_SOURCES)/rtl) $(SPACING_BENCH) \
-	  > $(BUILD)/crossings_bench.f
+	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(ROOT)/rtl --work $(CROSSING_WORK)/released
+	printf '%s\n' +incdir+$(ECO_SOURCES)/tb $(KIT) $(call RTL,$(ECO_SOURCES)/rtl) $(SPACING_BENCH) > $(CROSSING_WORK)/bench.f
 
-$(addprefix crossing-,$(CROSSING_RUNS)): crossing-%: crossing-list
+crossing-list: $(CROSSING_WORK)/crossings.json
+
+$(addprefix crossing-,$(CROSSING_RUNS)): crossing-%: $(CROSSING_WORK)/crossings.json | $(BUILD)
 	cat $(CROSSING_LIST) > $(BUILD)/crossings_$*.f
 	echo $(CROSSING_MONITOR) >> $(BUILD)/crossings_$*.f
 	cd $(ROOT) && $(SIMULATE) $(BUILD)/crossings_$*.f ofa_top_tb $(BUILD)/crossings_$*.log +test=$* +period_ns=1.0 \
-	  +cases=$(ECO_SOURCES)/tests/cases
+	  +cases=$(ECO_SOURCES)/tests/cases $(CROSSING_ARGS)
 
-crossing-runs: $(addprefix crossing-,$(CROSSING_RUNS))
-
-crossings: crossing-runs
-	python3 $(ROOT)/tests/crossings/tabulate.py --crossings $(BUILD)/crossings/crossings.json \
-	  --released $(BUILD)/crossings_released/crossings.json --logs $(BUILD) --runs $(CROSSING_RUNS) \
+crossings: $(addprefix crossing-,$(CROSSING_RUNS))
+	python3 $(ROOT)/tests/crossings/tabulate.py --crossings $(CROSSING_WORK)/crossings.json \
+	  --released $(CROSSING_WORK)/released/crossings.json --logs $(BUILD) --runs $(CROSSING_RUNS) \
 	  | tee $(BUILD)/crossings.txt
+
+# the same runs in silicon's order, on the bench list of the silicon-order runs with the clock model bound in
+crossings-silicon-order: $(CROSSING_WORK)/crossings.json
+	$(MAKE) silicon-order-proof ORDER_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/silicon_order
+	$(MAKE) crossings BUILD=$(BUILD)/silicon_order CROSSING_WORK=$(CROSSING_WORK) \
+	  CROSSING_LIST=$(BUILD)/silicon_order/silicon_order_bench.f CROSSING_ARGS=+clock_model=silicon
 
 # the generator must stop on a register whose clock it cannot trace: a copy of the RTL with a flop on scan_en
 .PHONY: crossings-fault

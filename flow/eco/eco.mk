@@ -243,9 +243,10 @@ tests-eco: $(ECO_SOURCES)/applied
 	  ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
 .PHONY: tests-eco
 
-# the clock-domain crossings of the changed RTL and the full-chip runs that present data across each
+# the clock-domain crossings of the changed RTL and the full-chip runs that present data across each, in the
+# RTL's order and in silicon's
 crossings: $(ECO_SOURCES)/applied
-	$(MAKE) -C tests crossings ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
+	$(MAKE) -C tests crossings crossings-silicon-order ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
 .PHONY: crossings
 
 # SLVT share of the changed partition and of the block over it
