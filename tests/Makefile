@@ -161,7 +161,7 @@ $(addprefix crossing-,$(CROSSING_RUNS)): crossing-%: $(CROSSING_WORK)/crossings.
 crossings: $(addprefix crossing-,$(CROSSING_RUNS))
 	python3 $(ROOT)/tests/crossings/tabulate.py --crossings $(CROSSING_WORK)/crossings.json \
 	  --released $(CROSSING_WORK)/released/crossings.json --logs $(BUILD) --runs $(CROSSING_RUNS) \
-	  | tee $(BUILD)/crossings.txt
+	  --rst $(BUILD)/crossings_counts.rst | tee $(BUILD)/crossings.txt
 
 # the same runs in silicon's order, on the bench list of the silicon-order runs with the clock model bound in
 crossings-silicon-order: $(CROSSING_WORK)/crossings.json

@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--released", help="crossings.json of the released sources, to compare")
     parser.add_argument("--logs", required=True, help="folder with crossings_RUN.log")
     parser.add_argument("--runs", required=True, nargs="+")
+    parser.add_argument("--rst", help="list-table of the changes presented, by run, to write")
     arguments = parser.parse_args()
     with open(arguments.crossings) as handle:
         data = json.load(handle)
@@ -66,6 +67,16 @@ def main():
             print("FAIL %s: no count for %s" % (run, ", ".join(missing)))
             status = 1
 
+    # instances that no run presents a change to
+    totals = defaultdict(int)
+    for run in arguments.runs:
+        with open(os.path.join(arguments.logs, "crossings_%s.log" % run)) as handle:
+            for line in handle:
+                match = LINE.match(line.strip())
+                if match:
+                    totals[match.group(1)] += int(match.group(2))
+    idle = sorted(name for name, total in totals.items() if total == 0)
+
     # per run: changes presented, summed over the instances, the instances with any, and the changes on a
     # destination edge with the destination moving on that edge
     clocks = {}
@@ -92,7 +103,25 @@ def main():
         len(counts), len(counts) - len(unexercised), len(unexercised)))
     for name in unexercised:
         print("not exercised: %s" % name)
+    print("instances: %d, %d with no change presented in any run" % (len(totals), len(idle)))
+    for name in idle:
+        print("instance not exercised: %s" % name)
+    if arguments.rst:
+        write_rst(arguments.rst, counts, clocks, arguments.runs)
     return status
+
+
+def write_rst(path, counts, clocks, runs):
+    lines = [".. list-table:: Changes presented across each crossing, all instances, by run",
+             "   :header-rows: 1", "", "   * - Crossing", "     - Clocks"]
+    lines += ["     - %s" % run for run in runs]
+    for name in sorted(counts, key=lambda name: (clocks[name], name)):
+        lines.append("   * - ``%s``" % name.replace("u_port{p}.", "").replace("->", " -> "))
+        lines.append("     - %s" % clocks[name])
+        for run in runs:
+            lines.append("     - %d" % sum(value[0] for value in counts[name][run]))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
