@@ -241,6 +241,8 @@ images-eco: $(ECO_PORT)/eco.png
 tests-eco: $(ECO_SOURCES)/applied
 	$(MAKE) -C tests divider four-state latency cm-loss decode-spacing RTL_SOURCES=$(ECO_SOURCES)/rtl \
 	  ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
+	$(MAKE) silicon-order-eco
+	$(MAKE) -C tests silicon-order-latency silicon-order-cm-loss $(ECO_ORDER)
 .PHONY: tests-eco
 
 # the clock-domain crossings of the changed RTL and the full-chip runs that present data across each, in the
@@ -248,6 +250,14 @@ tests-eco: $(ECO_SOURCES)/applied
 crossings: $(ECO_SOURCES)/applied
 	$(MAKE) -C tests crossings crossings-silicon-order ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
 .PHONY: crossings
+
+# the changed RTL and bench in silicon's order, with the resync run and the decode spacing check
+ECO_ORDER = RTL_SOURCES=$(ECO_SOURCES)/rtl ECO_SOURCES=$(ECO_SOURCES) ORDER_SOURCES=$(ECO_SOURCES) \
+	ORDER_EXTRA_RUNS=resync ORDER_SPACING_RUNS='resync multiframe' BUILD=$(BUILD)/tests_eco
+
+silicon-order-eco: $(ECO_SOURCES)/applied
+	$(MAKE) -C tests silicon-order $(ECO_ORDER)
+.PHONY: silicon-order-eco
 
 # SLVT share of the changed partition and of the block over it
 check-vt-eco: $(ECO_FINAL).odb $(TOP_FINAL).odb tests/check_vt.tcl
