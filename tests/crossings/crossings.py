@@ -70,9 +70,6 @@ class Register:
         self.bits = {}
         self.clock = None
 
-    def label(self, index):
-        return "%s[%s]" % (self.name, "][".join(str(part) for part in index))
-
 
 def register_of(cell_name, cell):
     """Register name and the index of each Q bit, from the names that the reader gives."""
@@ -113,7 +110,7 @@ class Design:
                     self.inputs[bit] = name
         self.net_names = defaultdict(list)
         for name, net in module["netnames"].items():
-            for index, bit in enumerate(net["bits"]):
+            for bit in net["bits"]:
                 if isinstance(bit, int):
                     self.net_names[bit].append(name)
 
@@ -129,7 +126,7 @@ class Design:
                 outputs = cell["connections"]["rd_out" if kind in MACRO_TYPES else "Q"]
                 for bit, index in zip(outputs, indices):
                     if not isinstance(bit, int):
-                        raise Unclassified("register %s drives a constant" % register.label(index))
+                        raise Unclassified("register %s%s drives a constant" % (register_name, list(index)))
                     register.bits[index] = bit
                     self.source_of[bit] = (register_name, index)
                 clock_pin = MACRO_TYPES.get(kind, "CLK")
