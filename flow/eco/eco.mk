@@ -265,6 +265,12 @@ tests-eco: $(ECO_SOURCES)/applied
 	$(MAKE) -C tests silicon-order-latency silicon-order-cm-loss $(ECO_ORDER)
 .PHONY: tests-eco
 
+# the clock-domain crossings of the changed RTL and the full-chip runs that present data across each, in the
+# RTL's order and in silicon's
+crossings: $(ECO_SOURCES)/applied
+	$(MAKE) -C tests crossings crossings-silicon-order ECO_SOURCES=$(ECO_SOURCES) BUILD=$(BUILD)/tests_eco
+.PHONY: crossings
+
 # the changed RTL and bench in silicon's order, with the resync run and the decode spacing check
 ECO_ORDER = RTL_SOURCES=$(ECO_SOURCES)/rtl ECO_SOURCES=$(ECO_SOURCES) ORDER_SOURCES=$(ECO_SOURCES) \
 	ORDER_EXTRA_RUNS=resync ORDER_SPACING_RUNS='resync multiframe' BUILD=$(BUILD)/tests_eco
