@@ -623,23 +623,40 @@ rises.
 Crossings between CORE and the divided clocks
 ---------------------------------------------
 
-CORE, D2 and D4 share edges, and every crossing follows one rule.
+CORE, D2 and D4 share edges. Hold is met across the three clocks at SS and FF,
+so at a shared edge every flop takes the value from before the edge, whatever
+its clock. Every crossing among them takes one of three forms.
 
-* Data from CORE to D2 or D4 is held in a CORE register until the divided clock
-  has taken it.
-* A CORE event for D2 or D4 is kept until the next divided edge, as
-  ``hold <= event | (hold & ~dX_enable)``.
+* Data or a level from CORE to D2 or D4 is held in a CORE register until the
+  divided clock has taken it. The divided resets (``rst_div``) are of this
+  form and last at least 20 CORE cycles.
 * An event from D2 or D4 to CORE becomes a single CORE pulse,
-  ``pulse = event_level & dX_enable``.
+  ``pulse = event_level & dX_enable``, or a CORE register loads from the
+  divided domain only with ``dX_enable``.
+* A D2 level that CORE reads as state, never as an event: the status levels
+  that a register access returns (``lof``, ``mfas_locked``, ``mf_locked``,
+  ``pt_received``, ``msi_mismatch_slot``) and the multiframe levels
+  (``mf_locked``, ``mf_next_start``, ``cm_next``), which CORE takes only with a
+  frame or multiframe strobe of its own, long after they have settled.
 
 Release 1.1 adds three crossings (section `Release 1.1 change`_). The
 ``TRIB_ENABLE`` level reaches the CLK_D2 decoder from the CORE register
-``trib_enable_q`` under the first rule. A slot set change reaches it through
+``trib_enable_q`` under the first form. A slot set change reaches it through
 ``changed_hold``, a CORE register that holds the event until the decoder's
-synchronized flag reads clear on CORE, which ends the hold after the decoder
-has taken it in either order of a shared edge. That flag, a D2 level, is read
-on CORE for the hold and for ``CM[t]`` as a plain single-cycle path. All three
-are timed as single-cycle paths, with no exception.
+synchronized flag reads clear on CORE. For a synchronized tributary this ends
+the hold after the decoder has taken it, in either order of a shared edge. For
+a tributary that is not synchronized the hold lasts one CORE cycle, and the
+decoder may not see it, which is harmless because there is nothing to clear and
+the frame timing keeps JC decodes away from the copy (design review R37). That
+flag, a D2 level, is read on CORE for the hold and for ``CM[t]`` as a plain
+single-cycle path. All three are timed as single-cycle paths, with no
+exception.
+
+In RTL simulation the divider flops update with the CORE registers of the same
+edge, so a divided flop takes a CORE value from after the edge. The testbench
+is therefore also run with a clock model that raises every divided clock in
+the scheduling step of its CORE edge, before any register update, which gives
+the order of silicon.
 
 A row is 255 words, an odd number, so row starts fall on both CLK_D2 phases. A
 one-cycle CORE strobe per row would be missed by CLK_D2 in two rows of every
