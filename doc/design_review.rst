@@ -459,21 +459,31 @@ at odds with the specification on a loss of OMFI lock (R38).
      - resync run (moved slot set, no word in the first multiframe)
    * - R35
      - question
-     - The RTL model of the divided clocks lets a CLK_D2 flop take the value
-       that a CORE flop takes on the same edge, where hardware takes the old
-       one. A crossing that ends a hold on ``d2_enable`` would then behave
-       differently in RTL simulation and in silicon.
-     - ``changed_hold`` ends on the decoder's flag, which is correct in either
-       order. The property of the clock model stands for the released
-       crossings and is listed as open.
-     - gatesim of the sign-off command on the changed layout's netlist
+     - The RTL model of the divided clocks lets a CLK_D2 or CLK_D4 flop take
+       the value that a CORE flop takes on the same edge, where silicon takes
+       the old one, so every crossing had been simulated only in an order that
+       silicon does not have.
+     - None needed. Every run of the full-chip bench of releases 1.0.1 and
+       1.1 passes in silicon's order, from a clock model that raises the
+       divided clocks in the scheduling step of their CORE edge and is checked
+       against the divider flops at every edge. Of the 51 crossings of both
+       levels none lies between the partition and the top, and each is
+       exercised by a run. The specification now states the three forms of
+       crossing that the design uses. Closed.
+     - silicon-order runs of both releases (framing, workload, multiframe,
+       resync, div_sync with realignments in traffic, the divider phase run
+       and every other bench run), in CI. Run records Bench in silicon's order
+       and Clock-domain crossings of release 1.1
    * - R36
      - low
      - The new flops had no reset and are not scan flops, against the
        specification's sections Resets and Scan.
-     - ``changed_hold`` takes ``rst_core``. The scan exception, and its cost in
-       coverage, is stated in the sections Scan and Release 1.1 change.
-     - four-state run
+     - ``changed_hold`` takes ``rst_core``. From release 1.1.1 on, the ECO
+       makes the four flops scan flops and stitches them into partition
+       chains 2 and 3 (specification, section Scan). Closed.
+     - four-state run, and the scan shift of the ECO partition alone and of
+       the top over it at the new chain lengths (run record Scan flops for
+       the registers of the release 1.1 ECO)
    * - R37
      - remark
      - The stage ahead of the decode is not cleared by a loss, which is safe
