@@ -507,7 +507,7 @@ signoff-levels: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/of
 	signoff run signoff/ofa_port_eco.toml --out $(SIGNOFF_OUT)/ofa_port_eco || status=1; \
 	signoff run signoff/ofa_top_eco.toml --out $(SIGNOFF_OUT)/ofa_top_eco || status=1; \
 	for target in tests scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing flat-clocks partition-clocks models-check \
-	  tests-eco scan-ofa_port_eco scan-ofa_top_eco check-vt-eco check-top-unchanged flat-timing-eco flat-clocks-eco partition-clocks-eco \
+	  tests-eco crossings scan-ofa_port_eco scan-ofa_top_eco check-vt-eco check-top-unchanged flat-timing-eco flat-clocks-eco partition-clocks-eco \
 	  models-check-eco; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
