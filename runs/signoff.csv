@@ -14,19 +14,19 @@ ofa_port,synth_cells,25495
 ofa_port,timed_endpoints,21936
 ofa_port,wire_length_um,165043
 ofa_port_eco,bench_egress_words_per_kcycle,1000
-ofa_port_eco,cell_area_um2,4182.96
+ofa_port_eco,cell_area_um2,4182.21
 ofa_port_eco,core_area_um2,7295.31
 ofa_port_eco,die_area_um2,8053.7
 ofa_port_eco,excepted_endpoints,64
 ofa_port_eco,exceptions,6
-ofa_port_eco,hold_slack_ns,0.010657
+ofa_port_eco,hold_slack_ns,0.010532
 ofa_port_eco,multicycles,7
 ofa_port_eco,period_ns,1
-ofa_port_eco,power_mw,8.95386
-ofa_port_eco,setup_slack_ns,0.094666
+ofa_port_eco,power_mw,8.95165
+ofa_port_eco,setup_slack_ns,0.093773
 ofa_port_eco,synth_cells,25495
-ofa_port_eco,timed_endpoints,21944
-ofa_port_eco,wire_length_um,174978
+ofa_port_eco,timed_endpoints,21952
+ofa_port_eco,wire_length_um,174948
 ofa_top,bench_egress_words_per_kcycle,1000
 ofa_top,cell_area_um2,9380.76
 ofa_top,core_area_um2,118889
