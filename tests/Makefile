@@ -136,6 +136,37 @@ silicon-order-cm-loss: | $(BUILD)
 	$(SIMULATE) $(BUILD)/silicon_order_cm_loss.f cm_loss_tb $(BUILD)/silicon_order_cm_loss.log +clock_model=$(CLOCK_MODEL)
 	grep '^clock model:' $(BUILD)/silicon_order_cm_loss.log
 
+# a port reset against words moving on the egress: PORT_RESET and rst_n, each landing on a CLK_D2 edge and
+# between two, with eg_ready high, raised at the reset or low across it, in the RTL's order and in silicon's.
+# ORDER_SOURCES names the release; the runs fail while a word moves uncounted at the reset edge
+PORT_RESET_DIR := $(ROOT)/tests/port_reset
+PORT_RESET_ORDERS ?= none silicon
+PORT_RESET_LIST = $(KIT) $(call RTL,$(ORDER_SOURCES)/rtl) $(addprefix $(ORDER_SOURCES)/tb/,fakeram_256x128.v ofa_bench_pkg.sv) \
+	$(ORDER_DIR)/ofa_clock_model.sv $(PORT_RESET_DIR)/port_reset_tb.sv
+PORT_RESET_CONTROL := +source=port_reset +phase=between +ready=low +cases=$(ORDER_SOURCES)/tests/cases
+
+.PHONY: port-reset port-reset-proof
+
+port-reset: | $(BUILD)
+	printf '%s\n' $(PORT_RESET_LIST) > $(BUILD)/port_reset.f
+	cd $(ROOT) && status=0; for order in $(PORT_RESET_ORDERS); do for source in port_reset rst_n; do \
+	  for phase in on between; do for ready in high late low; do \
+	    log=$(BUILD)/port_reset_$${order}_$${source}_$${phase}_$${ready}.log; \
+	    $(SIMULATE) $(BUILD)/port_reset.f port_reset_tb $$log +clock_model=$$order +source=$$source +phase=$$phase \
+	      +ready=$$ready +cases=$(ORDER_SOURCES)/tests/cases > /dev/null || status=1; \
+	    grep -h '^summary:' $$log || status=1; done; done; done; done; exit $$status
+
+# each check must fail on a bad input in a case that passes: a word expected one position later, a count
+# one higher, eg_valid expected low already at the edge that takes the reset, and a write left unaimed
+port-reset-proof: | $(BUILD)
+	printf '%s\n' $(PORT_RESET_LIST) > $(BUILD)/port_reset.f
+	cd $(ROOT) && $(SIMULATE) $(BUILD)/port_reset.f port_reset_tb $(BUILD)/port_reset_control.log $(PORT_RESET_CONTROL)
+	cd $(ROOT) && for bad in word_offset=1:'check 1' expect_offset=1:'check 2' reset_edge_shift=1:'check 3' no_aim:phase; do \
+	  log=$(BUILD)/port_reset_bad_$${bad%%[=:]*}.log; \
+	  if $(SIMULATE) $(BUILD)/port_reset.f port_reset_tb $$log $(PORT_RESET_CONTROL) +$${bad%%:*}; then \
+	    echo "port-reset-proof: +$${bad%%:*} passed"; exit 1; fi; \
+	  grep -m 1 "^ERROR.*: $${bad#*:}:" $$log || exit 1; done
+
 # clock-domain crossings of the patched copy: the generator lists every register pair on different clocks
 # and writes the monitor, which the full-chip runs carry. The released RTL is listed too, for the pairs that
 # the ECO adds. CROSSING_LIST names another file list to run the bench with (it must not name the monitor),

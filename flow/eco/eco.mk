@@ -279,6 +279,11 @@ silicon-order-eco: $(ECO_SOURCES)/applied
 	$(MAKE) -C tests silicon-order $(ECO_ORDER)
 .PHONY: silicon-order-eco
 
+port-reset-eco: $(ECO_SOURCES)/applied
+	$(MAKE) -C tests port-reset-proof $(ECO_ORDER)
+	$(MAKE) -C tests port-reset $(ECO_ORDER)
+.PHONY: port-reset-eco
+
 # SLVT share of the changed partition and of the block over it
 check-vt-eco: $(ECO_FINAL).odb $(TOP_FINAL).odb tests/check_vt.tcl
 	mkdir -p $(BUILD)/vt_eco
