@@ -485,6 +485,13 @@ tests:
 	$(MAKE) -C tests all
 .PHONY: tests
 
+# words that move on the egress at a port reset, against WORDS_READ, in both orders; a listed miss
+# (signoff/pending), kept out of tests and CI
+port-reset:
+	$(MAKE) -C tests port-reset-proof
+	$(MAKE) -C tests port-reset
+.PHONY: port-reset
+
 # a whole run writes about 30 GB into the build folder, and the fault checks copy the project besides
 SIGNOFF_FREE_GB ?= 60
 free-space:
@@ -506,8 +513,8 @@ signoff-levels: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/of
 	signoff run signoff/ofa_top.toml --out $(SIGNOFF_OUT)/ofa_top || status=1; \
 	signoff run signoff/ofa_port_eco.toml --out $(SIGNOFF_OUT)/ofa_port_eco || status=1; \
 	signoff run signoff/ofa_top_eco.toml --out $(SIGNOFF_OUT)/ofa_top_eco || status=1; \
-	for target in tests scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing flat-clocks partition-clocks models-check \
-	  tests-eco crossings scan-ofa_port_eco scan-ofa_top_eco check-vt-eco check-top-unchanged flat-timing-eco flat-clocks-eco partition-clocks-eco \
+	for target in tests port-reset scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing flat-clocks partition-clocks models-check \
+	  tests-eco port-reset-eco crossings scan-ofa_port_eco scan-ofa_top_eco check-vt-eco check-top-unchanged flat-timing-eco flat-clocks-eco partition-clocks-eco \
 	  models-check-eco; do \
 	  $(MAKE) $$target || status=1; \
 	done; \

@@ -512,3 +512,45 @@ at odds with the specification on a loss of OMFI lock (R38).
        decode edge of an accepted step, a step that matches no pattern, a
        plain value and a step with a bad CRC, and one edge before that of a
        step. None at the pins.
+
+
+Review of the crossings
+-----------------------
+
+The crossings of both levels were listed from the RTL of release 1.1 and read
+against the specification, and every full-chip run was repeated with the
+divided clocks in silicon's order (R35). Each crossing from CORE to a divided
+clock whose source can move on the divided edge was followed to the pins. The
+divided reset of the egress gave one defect, which does not depend on the
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R39
+     - low
+     - ``PORT_RESET[p]`` set while ``eg{p}_ready`` is high. At the CLK_D2
+       edge at which the port's egress takes the reset, the word in its
+       output register is still on the pins with ``eg{p}_valid`` high, so the
+       analyzer takes it, but ``sent`` is cleared on that edge and
+       ``WORDS_READ`` of its tributary stays one short (38 words at the pins,
+       37 counted). In silicon's order a reset that rises on a CLK_D2 edge is
+       taken one CLK_D2 period later, so one more word is loaded and that one
+       moves uncounted instead. The word is always the right one. After
+       ``rst_n`` the counters are cleared, so the count is right.
+     - Open. ``ofa_egress`` must take ``sent`` from the handshake at the pins
+       on the edge that takes the reset as well, which changes the top.
+       Neither release carries that change, and the ECO of release 1.1.1
+       changes the partition alone. The interface specification (section
+       Where requests meet) gives the outcome, and ``eg{p}_ready`` held low
+       across ``PORT_RESET`` keeps ``WORDS_READ`` exact, as the bench's
+       resets run does.
+     - port reset test (run record Port reset against the egress handshake),
+       whose count check fails in 7 of its 24 runs on each release, in both
+       orders and both phases. It is a listed miss in ``signoff/pending``.

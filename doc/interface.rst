@@ -700,6 +700,13 @@ Where requests meet
      - Status 0x02 for the partition registers of that port while its CORE
        logic is in reset. ``TRIB_LEVEL`` of that port reads 0, and its other
        top registers and counters are accessed normally.
+   * - ``PORT_RESET[p]`` set while ``eg{p}_ready`` is high
+     - The egress takes the reset at the first ``eg_clk`` edge after the CORE
+       edge at which its divided reset rises, one or two CORE cycles later.
+       The word on the pins at that edge moves, since ``eg{p}_valid`` is
+       still high, and it is the right word, but ``WORDS_READ`` does not
+       count it (design review R39, open). Holding ``eg{p}_ready`` low across
+       the reset keeps the count exact, and the held word is then lost.
    * - Events of different ports or tributaries in one cycle
      - Each is counted. Their order is free.
 
