@@ -1282,23 +1282,28 @@ Findings
   counted in either order). No run aims at this case. The resets run holds
   ``eg{p}_ready`` low across each ``PORT_RESET``, so the egress cannot load
   a word at the reset's edge, and the monitor does not watch ``eg_data``, so
-  it cannot show whether another run met the case. It needs a bench case, and the interface specification
-  (section Resets) should say whether such a word may leave.
+  it cannot show whether another run met the case. The port reset test
+  (run record Port reset against the egress handshake) aims at it: the
+  uncounted word moves in both orders, so it is not a matter of order, and
+  it is design review R39, open.
 * Ten crossings follow no rule of the specification: D2 levels that CORE
   reads directly (``cm_next``, ``mf_locked``, ``mf_next_start``) and the D2
   status levels behind the partition registers (``lof``, ``mfas_locked``,
   ``mf_locked``, ``pt_received``, ``msi_mismatch_slot``). Each is safe by
   reading: CORE takes the value from before the edge in either order, and no
   reader counts or detects an edge of the level, ``mf_next_start`` being
-  taken once per frame with ``dmx_frame_first``. The specification states
-  this rule only for the release 1.1 flag.
+  taken once per frame with ``dmx_frame_first``. The specification's
+  crossing section now states this as its third form.
 * The specification's crossing section does not name the divided resets
   (rows 1, 12 and 40), the load of ``oh_data`` with ``d4_enable`` (rows 35
   and 36), or the ``d2_after`` pop of the egress (rows 41 and 42). Each is
-  stated in its own section (Resets, Overhead port, Buffers and egress).
+  stated in its own section (Resets, Overhead port, Buffers and egress), and
+  the crossing section now names the divided resets and the load with
+  ``dX_enable`` among its forms.
 * The release 1.1 text says that ``changed_hold`` ends after the decoder has
   taken the loss in either order. That holds for a synchronized tributary.
   For one that is not, the hold is one CORE cycle long, as described above.
+  The specification now says so.
 
 Not covered
 -----------
