@@ -52,7 +52,7 @@ ofa_top_eco,hold_slack_ns,0.006089
 ofa_top_eco,max_delays_ns,1
 ofa_top_eco,multicycles,7
 ofa_top_eco,period_ns,1
-ofa_top_eco,power_mw,91.1011
+ofa_top_eco,power_mw,91.0923
 ofa_top_eco,setup_slack_ns,0.057475
 ofa_top_eco,synth_cells,36344
 ofa_top_eco,timed_endpoints,57836
