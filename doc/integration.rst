@@ -106,7 +106,29 @@ the ECO stitches them into partition chains 2 and 3, 1,300 flops each (section
 The top over the changed partition passed every check of the sign-off command
 but the frozen check, which the command cannot run on a layout that is
 unchanged, so the top of release 1.1 is not signed off. The comparison of the
-top's GDS of both releases, which stands in, passes.
+top's GDS of both releases, which stands in, passes. Release 1.1.1 signs off
+the same top.
+
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 has the function and the hand-off files of release 1.1, with
+the partition's GDS, netlist, Liberty and SPEF written again: the ECO makes its
+four added flops scan flops in partition chains 2 and 3 (section `Scan
+chains`_), and ``make handoff`` gathers these files. The partition's LEF, pins
+and constraints and every file of the top but its GDS and Liberty are still
+release 1.0.1's. The changed partition was signed off with setup +93.8 ps at
+SS and hold +10.5 ps at FF, and flat timing over both levels reads +49.4 ps of
+setup at SS and +10.1 ps of hold at FF, with 43.9 ps of skew within each
+partition at SS. The top over it was signed off with no frozen table, since
+the ECO writes no layout of the top, and ``make check-top-unchanged`` holds its
+DEF byte for byte and its GDS in every cell but the partition to release
+1.0.1's (run record Release 1.1.1).
+
+At a port reset with ``eg{p}_ready`` high, one word can move on the egress that
+``WORDS_READ`` does not count (design review R39, open in every release).
+Holding ``eg{p}_ready`` low across ``PORT_RESET`` avoids it.
 
 
 Hand-off files
