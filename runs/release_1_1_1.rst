@@ -192,6 +192,16 @@ The runs in record mode on the build of commit 0ba4092 ended::
    SIGNOFF PASS ofa_port_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ofa_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
+The release runs on the same build, which admit nothing open, ended::
+
+   SIGNOFF PASS ofa_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ofa_top_eco: 31 passed; not applicable: frozen, antenna, rebuilt
+
+``make signoff`` at commit 48852ad from an empty build folder (103 minutes)
+rebuilt every level, gave the same DEF of each layout byte for byte, and
+signed off all four levels, releases 1.0.1 and 1.1.1. Every project check
+passed but the port reset test of both releases, the listed miss of R39.
+
 The top's timing is release 1.0.1's (setup +57.5 ps at SS, hold +6.1 ps at
 FF), and its power reads 91.09 mW against 91.10 mW over the partition of
 release 1.1.

@@ -46,3 +46,5 @@ record beside this table.
    "ofa_port_eco_scan", "ofa_port", "ECO with its added registers scanned, sign-off partial (frozen, equiv, timing)", "+93.8", "0", "+10.5", "", "0", ""
    "release_1_1_1", "ofa_port", "ECO with scanned flops, whole sign-off in record mode, SIGNOFF PASS", "+93.8", "0", "+10.5", "0", "0", "4182"
    "release_1_1_1", "ofa_top", "released top over it, no frozen table, whole sign-off in record mode, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_1_1", "ofa_port", "ECO with scanned flops, make signoff from an empty build, SIGNOFF PASS, release run PASS", "+93.8", "0", "+10.5", "0", "0", "4182"
+   "release_1_1_1", "ofa_top", "released top over it, make signoff from an empty build, SIGNOFF PASS, release run PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
