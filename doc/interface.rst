@@ -218,6 +218,11 @@ The egress of each port is a valid and ready interface on ``eg_clk``.
   edge of ``eg_clk``.
 * ``eg{p}_trib`` is the tributary of the word. ``eg{p}_data`` and
   ``eg{p}_trib`` carry meaning only while ``eg{p}_valid`` is high.
+* At a reset of the port, the edge of ``eg_clk`` at which the egress takes the
+  reset is the last edge out of reset: the word on the pins still moves there
+  when ``eg{p}_ready`` is high, and from release 1.2 it is counted in
+  ``WORDS_READ`` like any other. ``eg{p}_valid`` is low from the next edge
+  until an edge takes the release (section Resets).
 * The words of one tributary leave in the order of their data. The order among
   tributaries is round robin within each bank, alternating between the banks,
   and a verifier must not depend on it.
@@ -507,8 +512,10 @@ read 0 and ignore writes, and an address that is not listed returns status
 written with a value above 256 is stored as 256. Ring addresses are
 ``TRIB_BASE + offset`` taken mod 256 in bank ``t mod 2``.
 
-The counters are 32 bits and wrap. ``WORDS_READ`` counts words that moved on
-the egress, ``WORDS_DROPPED`` counts words that found their ring holding
+The counters are 32 bits and wrap. ``WORDS_READ`` counts every word that
+moved on the egress, the word that moves at the edge at which the egress takes
+a port reset included (release 1.2 and later; see ``PORT_RESET[p]`` set while
+``eg{p}_ready`` is high), ``WORDS_DROPPED`` counts words that found their ring holding
 ``TRIB_SIZE`` words, and a word already read into the prefetch queue no longer
 counts in ``TRIB_LEVEL``.
 
@@ -700,13 +707,18 @@ Where requests meet
      - Status 0x02 for the partition registers of that port while its CORE
        logic is in reset. ``TRIB_LEVEL`` of that port reads 0, and its other
        top registers and counters are accessed normally.
-   * - ``PORT_RESET[p]`` set while ``eg{p}_ready`` is high
+   * - ``PORT_RESET[p]`` or ``rst_n`` while ``eg{p}_ready`` is high
      - The egress takes the reset at the first ``eg_clk`` edge after the CORE
        edge at which its divided reset rises, one or two CORE cycles later.
        The word on the pins at that edge moves, since ``eg{p}_valid`` is
-       still high, and it is the right word, but ``WORDS_READ`` does not
-       count it (design review R39, open). Holding ``eg{p}_ready`` low across
-       the reset keeps the count exact, and the held word is then lost.
+       still high, and it is the right word. From release 1.2 ``WORDS_READ``
+       counts it, so after ``PORT_RESET[p]`` the count equals the words that
+       moved at the pins. After ``rst_n`` the counters start from 0 and count
+       the words that move after its rise. Releases 1.0.1 and 1.1.1 do not
+       count the word after ``PORT_RESET[p]`` (design review R39); with them,
+       holding ``eg{p}_ready`` low across the reset keeps the count exact, and
+       the held word is then lost. ``eg{p}_ready`` may be in any state at a
+       reset of release 1.2.
    * - Events of different ports or tributaries in one cycle
      - Each is counted. Their order is free.
 
@@ -747,7 +759,20 @@ the fifth CORE edge, and its D2 and D4 logic 16 CORE cycles later. A
 order. The RING domain is last in reset at the third CLK_RING edge after
 ``rst_n`` rises.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The logic
+is in reset from the edge after the one that takes the reset up to the edge
+that takes the release. At the edge that takes the reset the flops still
+hold their state from before the reset, so a transfer there completes as at
+any other edge: a word offered on ``eg{p}_*`` moves and is counted, and the
+port's pins change only after that edge.
+
+The word at that edge is counted rather than withheld. Every output of the
+block leaves a flop, and the divided reset is a CORE register that can rise
+half a CLK_D2 period before the edge that takes it. To withhold the word,
+``eg{p}_valid`` would have to fall combinationally from that register within
+the 0.1 ns that the 0.9 ns output budget leaves of half a period, or the egress
+would need a warning one CLK_D2 period ahead, which no reset source gives.
+Counting it takes one flop's reset away and changes no pin.
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +787,9 @@ No port accepts a transfer while the logic behind it is in reset.
        falls counts, which after ``rst_n`` is the word sampled at the fifth
        CORE edge.
    * - ``eg{p}_*``
-     - ``eg{p}_valid`` is low and ``eg{p}_ready`` is ignored.
+     - ``eg{p}_valid`` is low and ``eg{p}_ready`` is ignored. The word
+       offered at the edge that takes the reset moves if ``eg{p}_ready`` is
+       high there, and is counted in ``WORDS_READ`` from release 1.2.
      - A word can move at the first ``eg_clk`` edge after the port's D2 logic
        leaves reset. The rings are empty, so words appear only from new data.
    * - ``oh{p}_data``

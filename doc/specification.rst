@@ -811,7 +811,13 @@ follows each synchronizer and the distributed resets are purely synchronous.
 The synchronizer flops are the only ones with an asynchronous clear.
 Every other flop takes a synchronous reset, because ASAP7 has no scan flop with
 an asynchronous reset. Datapath flops whose content is qualified by a valid bit
-need no reset.
+need no reset. From release 1.2 the egress's ``sent`` flag, which feeds
+``WORDS_READ``, takes no reset either: it records the handshake at the pins at
+every CLK_D2 edge, the edge that takes ``rst_div`` included, and is low from the
+second edge in reset because ``eg{p}_valid`` is. After ``rst_n`` falls it is
+low within seven CORE cycles, while the counters, held in reset by the global
+CORE reset, leave it only three CORE edges after ``rst_n`` rises, at least
+30 ns later.
 
 For each port ``p`` the top sends two active-high CORE-synchronous resets.
 ``rst_core`` is the global CORE reset OR ``PORT_RESET[p]`` and resets the
