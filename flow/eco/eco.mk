@@ -16,20 +16,33 @@ ECO_LAYOUT = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) OFA_LEFS='$(LEFS)' OFA_REPO
 	OFA_LIBS_SS='$(call corner_libs,SS)' OFA_LIBS_TT='$(call corner_libs,TT)' OFA_LIBS_FF='$(call corner_libs,FF)' \
 	$(PLACE_ROUTE) -threads $(THREADS) -exit
 
-# a copy of the sources with the patches applied
-$(BUILD)/eco/stamps/sources.sum: FORCE
-	$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*/*.v model/*.py tb/* tests/cases/*)),)
+# a copy of the sources with a release's patches applied
+# $(call patched_sources,FOLDER,PATCHES)
+define patched_sources
+$(1)/stamps/sources.sum: FORCE
+	$$(call stamp,$(2) $$(sort $$(wildcard rtl/*/*.v model/*.py tb/* tests/cases/*)),)
 
-$(ECO_SOURCES)/applied: $(BUILD)/eco/stamps/sources.sum
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)/tests
-	cp -r rtl model tb $(ECO_SOURCES)/
-	cp -r tests/cases $(ECO_SOURCES)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch; done
-	touch $@
+$(1)/src/applied: $(1)/stamps/sources.sum
+	rm -rf $(1)/src
+	mkdir -p $(1)/src/tests
+	cp -r rtl model tb $(1)/src/
+	cp -r tests/cases $(1)/src/tests/
+	for patch in $(2); do patch -p1 -s -d $(1)/src < $$$$patch; done
+	touch $$@
+endef
+
+$(eval $(call patched_sources,$(BUILD)/eco,$(ECO_PATCHES)))
 
 eco-sources: $(ECO_SOURCES)/applied
 .PHONY: eco-sources
+
+# release 1.2: release 1.1's patches and the change of the egress
+R12_PATCHES ?= $(ECO_PATCHES) eco/egress.patch
+R12_SOURCES := $(BUILD)/eco_1_2/src
+$(eval $(call patched_sources,$(BUILD)/eco_1_2,$(R12_PATCHES)))
+
+sources-1.2: $(R12_SOURCES)/applied
+.PHONY: sources-1.2
 
 # synthesis of the changed RTL, with the release's script and settings
 $(ECO_PORT)/stamps/synth.sum: $(ECO_SOURCES)/applied FORCE
