@@ -1,4 +1,4 @@
-# functional ECO: the plan's cones enter the routed partition, the gates they replace are swept, and
+# functional ECO: the plan's cones enter the routed level, the gates they replace are swept, and
 # only the new cells are placed
 
 foreach lef $::env(OFA_LEFS) { read_lef $lef }
@@ -20,6 +20,36 @@ proc resolve {kind name} {
   if {![info exists ::nets($name)]} { error "eco: net $name of the plan is not in the database" }
   return $::nets($name)
 }
+
+# a gate that drives nothing
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { return 0 }
+    }
+  }
+  return 1
+}
+proc sweepable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} { return 0 }
+  if {[string match TAPCELL* [$inst getName]] || [string match FILLER* [$master getName]]} { return 0 }
+  return [drives_nothing $inst]
+}
+
+# The released layout can hold a gate that drove nothing before the change, such as a clock tree
+# leaf whose flops were moved to the root. It is kept, so that the sweep takes only what the change
+# leaves dead.
+set idle {}
+foreach inst [$block getInsts] {
+  if {[sweepable $inst]} { dict set idle [$inst getName] 1 }
+}
+puts "eco: [dict size $idle] gates drove nothing before the change and are kept: [lsort [dict keys $idle]]"
 
 # new cells and nets
 set new_insts {}
@@ -70,28 +100,13 @@ foreach line $lines {
 puts "eco: [llength $new_insts] cells added, $reconnected pins reconnected"
 
 # gates that drive nothing any more, swept until none is left
-proc drives_nothing {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[llength [$net getBTerms]]} { return 0 }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} { return 0 }
-    }
-  }
-  return 1
-}
 set removed {}
 set sweeping 1
 while {$sweeping} {
   set sweeping 0
   foreach inst [$block getInsts] {
+    if {[dict exists $idle [$inst getName]] || ![sweepable $inst]} continue
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} continue
-    if {[string match TAPCELL* [$inst getName]] || [string match FILLER* [$master getName]]} continue
-    if {![drives_nothing $inst]} continue
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
     lappend removed "[$inst getName] [$master getName]"
     odb::dbInst_destroy $inst

@@ -1,26 +1,37 @@
 #!/usr/bin/env python3
-# picture of the ECO'd partition: every placed cell in grey, and the cells that the ECO added, from its
+# picture of an ECO'd level: every placed cell in grey, and the cells that the ECO added, from its
 # list of changes, in red
 
+import argparse
 import re
-import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-definition, changes, output = sys.argv[1:4]
-text = open(definition).read()
+parser = argparse.ArgumentParser()
+parser.add_argument("--mark", type=float, default=0, help="least width in um of an added cell's box, to show it on a large die")
+parser.add_argument("definition")
+parser.add_argument("changes")
+parser.add_argument("output")
+arguments = parser.parse_args()
+text = open(arguments.definition).read()
+design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-die = [int(value) for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, re.M).groups()]
-added = {line.split()[1] for line in open(changes) if line.startswith("added ")}
+corners = re.search(r"^DIEAREA ((?:\( -?\d+ -?\d+ \) )+);", text, re.M).group(1)
+points = [db.Point(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", corners)]
+added = {line.split()[1] for line in open(arguments.changes) if line.startswith("added ")}
 
 layout = db.Layout()
 layout.dbu = 1.0 / units
-top = layout.create_cell("ofa_port")
+top = layout.create_cell(design)
 outline = layout.layer(1, 0)
 kept = layout.layer(2, 0)
 new = layout.layer(3, 0)
-top.shapes(outline).insert(db.Box(die[0], die[1], die[2], die[3]).enlarged(-1, -1))
+if len(points) == 2:
+    top.shapes(outline).insert(db.Box(points[0], points[1]).enlarged(-1, -1))
+else:
+    top.shapes(outline).insert(db.Polygon(points))
+mark = int(arguments.mark * units / 2)
 
 # a cell is drawn as a box of one row's height from its origin, half a row wide
 row = 270
@@ -29,7 +40,10 @@ for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) 
     if master.startswith(("FILLER", "TAPCELL", "DECAP")):
         continue
     box = db.Box(int(x), int(y), int(x) + row // 2, int(y) + row)
-    top.shapes(new if name in added else kept).insert(box)
+    if name in added:
+        top.shapes(new).insert(box.enlarged(max(0, mark - row // 4), max(0, mark - row // 2)))
+    else:
+        top.shapes(kept).insert(box)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -46,4 +60,4 @@ for layer, color, fill in ((outline, 0x000000, False), (kept, 0xb0b0b0, True), (
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(output, 800, 900)
+view.save_image(arguments.output, 800, 900)

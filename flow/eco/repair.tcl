@@ -25,6 +25,24 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
 }
 
+# a level whose released paths sit below the repair's margins keeps their nets as well, so that
+# only the nets of the new cells take buffers
+set held_nets {}
+if {[info exists ::env(OFA_HOLD_RELEASED_NETS)]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set released 1
+    foreach iterm [$net getITerms] {
+      if {![info exists held([[$iterm getInst] getName])]} { set released 0 }
+    }
+    if {$released} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "eco: [llength $held_nets] nets of released cells held"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -32,6 +50,8 @@ report_worst_slack -min -digits 1
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(OFA_SETUP_MARGIN) -verbose
 report_worst_slack -max -digits 1
+
+foreach net $held_nets { $net setDoNotTouch 0 }
 
 # the new cells legalized among the held ones, which go back to their places where the repair's
 # legalization shifted them
