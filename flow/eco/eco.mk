@@ -37,7 +37,7 @@ eco-sources: $(ECO_SOURCES)/applied
 .PHONY: eco-sources
 
 # release 1.2: release 1.1's patches and the change of the egress
-R12_PATCHES ?= $(ECO_PATCHES) eco/egress.patch
+R12_PATCHES ?= $(ECO_PATCHES) eco/egress.patch eco/bench_1_2.patch
 R12_SOURCES := $(BUILD)/eco_1_2/src
 $(eval $(call patched_sources,$(BUILD)/eco_1_2,$(R12_PATCHES)))
 
@@ -62,73 +62,98 @@ $(ECO_PORT)/synth/netlist.v: $(ECO_PORT)/stamps/synth.sum
 synth-ofa_port_eco: $(ECO_PORT)/synth/netlist.v
 .PHONY: synth-ofa_port_eco
 
-# the plan: changed registers, their new cones and where these join the routed partition
-$(ECO_PORT)/plan.txt: $(ECO_PORT)/synth/netlist.v $(BUILD)/ofa_port/synth/netlist.v $(PORT_FINAL).odb flow/eco/cones.py \
-	  $(ECO_REGISTERS)
-	python3 flow/eco/cones.py --released $(BUILD)/ofa_port/synth/netlist.v --changed $(ECO_PORT)/synth/netlist.v \
-	  --layout $(PORT_FINAL).v --registers $(ECO_REGISTERS) --plan $@ --report $(ECO_PORT)/plan_report.txt
+# the stages of a functional ECO on a level's routed database; the variables of each ECO are named
+# after its key: _DESIGN, _DIR, _RELEASED (released synthesis netlist), _ROUTED (released database,
+# without .odb), _REGISTERS, _LAYOUT, _CHAINS, _SETUP_MARGIN, _REPAIR_HOLD, _LAYERS, _FUNC_SCAN, _SHIFT_SCAN,
+# _HOLD_MARGIN and _STEPS
+# $(call eco_stages,KEY)
+define eco_stages
+
+# the plan: changed registers, their new cones and where these join the routed level
+$$($(1)_DIR)/plan.txt: $$($(1)_DIR)/synth/netlist.v $$($(1)_RELEASED) $$($(1)_ROUTED).odb flow/eco/cones.py \
+	  $$($(1)_REGISTERS)
+	python3 flow/eco/cones.py --released $$($(1)_RELEASED) --changed $$($(1)_DIR)/synth/netlist.v \
+	  --layout $$($(1)_ROUTED).v --registers $$($(1)_REGISTERS) --plan $$@ --report $$($(1)_DIR)/plan_report.txt
 
 # the cones enter the released database and are placed among the held cells
-$(ECO_RESULTS)/1_patch.odb: $(ECO_PORT)/plan.txt flow/eco/apply.tcl
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_PORT)/reports
-	OFA_DB=$(PORT_FINAL).odb OFA_PLAN=$< OFA_OUT=$@ OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt \
-	OFA_REMOVED=$(ECO_PORT)/removed_cells.txt OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
-	$(ECO_LAYOUT) flow/eco/apply.tcl > $(ECO_LOGS)/1_patch.log 2>&1
-	grep "^eco:" $(ECO_LOGS)/1_patch.log
+$$($(1)_DIR)/results/1_patch.odb: $$($(1)_DIR)/plan.txt flow/eco/apply.tcl
+	mkdir -p $$($(1)_DIR)/results $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	OFA_DB=$$($(1)_ROUTED).odb OFA_PLAN=$$< OFA_OUT=$$@ OFA_TOUCHED=$$($(1)_DIR)/touched_nets.txt \
+	OFA_REMOVED=$$($(1)_DIR)/removed_cells.txt OFA_ADDED_REGISTERS=$$($(1)_DIR)/added_registers.txt \
+	$$($(1)_LAYOUT) flow/eco/apply.tcl > $$($(1)_DIR)/logs/1_patch.log 2>&1
+	grep "^eco:" $$($(1)_DIR)/logs/1_patch.log
 
 # the added registers become scan flops, each stitched into a near chain of its clock; the shift
 # mode's hold repair after the route pads the new hops
-$(ECO_RESULTS)/1_scan.odb: $(ECO_RESULTS)/1_patch.odb flow/eco/scan.tcl
-	OFA_DB=$< OFA_OUT=$@ OFA_SDC=constraints/ofa_port/func.sdc OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
-	OFA_SCAN_CHAINS='$(SCAN_CHAINS_ofa_port)' OFA_TOUCHED=$(ECO_PORT)/touched_nets.txt \
-	OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_scan.txt OFA_STITCHED=$(ECO_PORT)/stitched.txt \
-	$(ECO_LAYOUT) flow/eco/scan.tcl > $(ECO_LOGS)/1_scan.log 2>&1
-	grep "^eco:" $(ECO_LOGS)/1_scan.log
+$$($(1)_DIR)/results/1_scan.odb: $$($(1)_DIR)/results/1_patch.odb flow/eco/scan.tcl
+	OFA_DB=$$< OFA_OUT=$$@ OFA_SDC=constraints/$$($(1)_DESIGN)/func.sdc OFA_ADDED_REGISTERS=$$($(1)_DIR)/added_registers.txt \
+	OFA_SCAN_CHAINS='$$($(1)_CHAINS)' OFA_TOUCHED=$$($(1)_DIR)/touched_nets.txt \
+	OFA_TOUCHED_OUT=$$($(1)_DIR)/touched_nets_scan.txt OFA_STITCHED=$$($(1)_DIR)/stitched.txt \
+	$$($(1)_LAYOUT) flow/eco/scan.tcl > $$($(1)_DIR)/logs/1_scan.log 2>&1
+	grep "^eco:" $$($(1)_DIR)/logs/1_scan.log
 
 # repair of the new cones on placement estimates
-$(ECO_PORT)/stamps/repair.sum: FORCE
-	$(call stamp,flow/eco/repair.tcl constraints/ofa_port/func.sdc,$(ECO_SETUP_MARGIN) $(DONT_USE))
+$$($(1)_DIR)/stamps/repair.sum: FORCE
+	$$(call stamp,flow/eco/repair.tcl constraints/$$($(1)_DESIGN)/func.sdc,$$(strip $$($(1)_SETUP_MARGIN) $$($(1)_REPAIR_HOLD) $$(DONT_USE)))
 
-$(ECO_RESULTS)/1_repair.odb: $(ECO_RESULTS)/1_scan.odb $(ECO_PORT)/stamps/repair.sum
-	OFA_DB=$< OFA_OUT=$@ OFA_SDC=constraints/ofa_port/func.sdc OFA_ADDED_REGISTERS=$(ECO_PORT)/added_registers.txt \
-	OFA_TOUCHED=$(ECO_PORT)/touched_nets_scan.txt OFA_TOUCHED_OUT=$(ECO_PORT)/touched_nets_repair.txt \
-	OFA_DONT_USE='$(DONT_USE)' OFA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_LAYOUT) flow/eco/repair.tcl > $(ECO_LOGS)/1_repair.log 2>&1
-	grep "^worst\|^RSZ\|INFO RSZ" $(ECO_LOGS)/1_repair.log | tail -12
+$$($(1)_DIR)/results/1_repair.odb: $$($(1)_DIR)/results/1_scan.odb $$($(1)_DIR)/stamps/repair.sum
+	OFA_DB=$$< OFA_OUT=$$@ OFA_SDC=constraints/$$($(1)_DESIGN)/func.sdc OFA_ADDED_REGISTERS=$$($(1)_DIR)/added_registers.txt \
+	OFA_TOUCHED=$$($(1)_DIR)/touched_nets_scan.txt OFA_TOUCHED_OUT=$$($(1)_DIR)/touched_nets_repair.txt \
+	OFA_DONT_USE='$$(DONT_USE)' OFA_SETUP_MARGIN=$$($(1)_SETUP_MARGIN) $$($(1)_REPAIR_HOLD) $$($(1)_LAYOUT) flow/eco/repair.tcl > $$($(1)_DIR)/logs/1_repair.log 2>&1
+	grep "^worst\|^RSZ\|INFO RSZ" $$($(1)_DIR)/logs/1_repair.log | tail -12
 
 # incremental route of the touched nets, with the nets of the repair's buffers
-$(ECO_RESULTS)/2_route.odb: $(ECO_RESULTS)/1_repair.odb flow/eco/route.tcl
-	OFA_DB=$< OFA_OUT=$@ OFA_TOUCHED=$(ECO_PORT)/touched_nets_repair.txt OFA_MIN_LAYER=M2 OFA_MIN_CLOCK_LAYER=M4 OFA_MAX_LAYER=M5 \
-	$(ECO_LAYOUT) flow/eco/route.tcl > $(ECO_LOGS)/2_route.log 2>&1
-	grep "^eco:" $(ECO_LOGS)/2_route.log
+$$($(1)_DIR)/results/2_route.odb: $$($(1)_DIR)/results/1_repair.odb flow/eco/route.tcl
+	OFA_DB=$$< OFA_OUT=$$@ OFA_TOUCHED=$$($(1)_DIR)/touched_nets_repair.txt $$($(1)_LAYERS) \
+	$$($(1)_LAYOUT) flow/eco/route.tcl > $$($(1)_DIR)/logs/2_route.log 2>&1
+	grep "^eco:" $$($(1)_DIR)/logs/2_route.log
 
 # repair in each mode at SS and FF together, the fillers, and the ECO of each mode and corner
 # alone, with the release's scripts and margins
-$(ECO_RESULTS)/3_repair.odb: $(ECO_RESULTS)/2_route.odb flow/route_repair.tcl flow/read_layout.tcl \
-	  constraints/ofa_port/func.sdc constraints/ofa_port/shift.sdc
-	OFA_DB=$< OFA_OUT=$(ECO_RESULTS)/3_repair_func.odb OFA_SPEF=$(ECO_RESULTS)/3_repair_func.spef OFA_CORNERS='SS FF' \
-	OFA_SDC=constraints/ofa_port/func.sdc OFA_SCAN_ENABLE=0 OFA_DONT_USE='$(DONT_USE)' OFA_HOLD_MARGIN=$(HOLD_MARGIN) \
-	OFA_SETUP_MARGIN=$(SETUP_MARGIN) $(ECO_LAYOUT) flow/route_repair.tcl > $(ECO_LOGS)/3_repair_func.log 2>&1
-	OFA_DB=$(ECO_RESULTS)/3_repair_func.odb OFA_OUT=$@ OFA_SPEF=$(ECO_RESULTS)/3_repair.spef OFA_CORNERS='SS FF' \
-	OFA_SDC=constraints/ofa_port/shift.sdc OFA_SCAN_ENABLE=1 OFA_DONT_USE='$(DONT_USE)' OFA_HOLD_MARGIN=$(HOLD_MARGIN) \
-	OFA_SETUP_MARGIN=none $(ECO_LAYOUT) flow/route_repair.tcl > $(ECO_LOGS)/3_repair_shift.log 2>&1
-	grep -h "^before\|^after" $(ECO_LOGS)/3_repair_func.log $(ECO_LOGS)/3_repair_shift.log
+$$($(1)_DIR)/results/3_repair.odb: $$($(1)_DIR)/results/2_route.odb flow/route_repair.tcl flow/read_layout.tcl \
+	  constraints/$$($(1)_DESIGN)/func.sdc constraints/$$($(1)_DESIGN)/shift.sdc
+	OFA_DB=$$< OFA_OUT=$$($(1)_DIR)/results/3_repair_func.odb OFA_SPEF=$$($(1)_DIR)/results/3_repair_func.spef OFA_CORNERS='SS FF' \
+	OFA_SDC=constraints/$$($(1)_DESIGN)/func.sdc $$($(1)_FUNC_SCAN) OFA_DONT_USE='$$(DONT_USE)' OFA_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) \
+	OFA_SETUP_MARGIN=$$(SETUP_MARGIN) $$($(1)_LAYOUT) flow/route_repair.tcl > $$($(1)_DIR)/logs/3_repair_func.log 2>&1
+	OFA_DB=$$($(1)_DIR)/results/3_repair_func.odb OFA_OUT=$$@ OFA_SPEF=$$($(1)_DIR)/results/3_repair.spef OFA_CORNERS='SS FF' \
+	OFA_SDC=constraints/$$($(1)_DESIGN)/shift.sdc $$($(1)_SHIFT_SCAN) OFA_DONT_USE='$$(DONT_USE)' OFA_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) \
+	OFA_SETUP_MARGIN=none $$($(1)_LAYOUT) flow/route_repair.tcl > $$($(1)_DIR)/logs/3_repair_shift.log 2>&1
+	grep -h "^before\|^after" $$($(1)_DIR)/logs/3_repair_func.log $$($(1)_DIR)/logs/3_repair_shift.log
 
-$(ECO_RESULTS)/4_fill.odb: $(ECO_RESULTS)/3_repair.odb flow/fill.tcl
-	OFA_DB=$< OFA_OUT=$@ OFA_FILL_CELLS='$(PORT_FILL_CELLS)' $(ECO_LAYOUT) flow/fill.tcl > $(ECO_LOGS)/4_fill.log 2>&1
+$$($(1)_DIR)/results/4_fill.odb: $$($(1)_DIR)/results/3_repair.odb flow/fill.tcl
+	OFA_DB=$$< OFA_OUT=$$@ OFA_FILL_CELLS='$$(PORT_FILL_CELLS)' $$($(1)_LAYOUT) flow/fill.tcl > $$($(1)_DIR)/logs/4_fill.log 2>&1
 
-$(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/4_fill.odb flow/eco.tcl flow/read_layout.tcl
-	database=$<; for step in $(ECO_STEPS); do \
-	  OFA_DB=$$database OFA_OUT=$(ECO_RESULTS)/5_eco_$$step.odb OFA_SPEF=$(ECO_RESULTS)/5_eco_$$step.spef OFA_CORNERS=$${step#*_} \
-	  OFA_SDC=constraints/ofa_port/$${step%_*}.sdc OFA_HOLD_TARGET=$(HOLD_TARGET) OFA_DONT_USE='$(DONT_USE)' \
-	  OFA_FILL_CELLS='$(PORT_FILL_CELLS)' $(ECO_LAYOUT) flow/eco.tcl > $(ECO_LOGS)/5_eco_$$step.log 2>&1; \
-	  grep -h "^eco:\|^before\|^after" $(ECO_LOGS)/5_eco_$$step.log | sed "s/^/$$step /"; \
-	  database=$(ECO_RESULTS)/5_eco_$$step.odb; \
-	done; cp $$database $@
+$$($(1)_DIR)/results/5_eco.odb: $$($(1)_DIR)/results/4_fill.odb flow/eco.tcl flow/read_layout.tcl
+	database=$$<; for step in $$($(1)_STEPS); do \
+	  OFA_DB=$$$$database OFA_OUT=$$($(1)_DIR)/results/5_eco_$$$$step.odb OFA_SPEF=$$($(1)_DIR)/results/5_eco_$$$$step.spef OFA_CORNERS=$$$${step#*_} \
+	  OFA_SDC=constraints/$$($(1)_DESIGN)/$$$${step%_*}.sdc OFA_HOLD_TARGET=$$(HOLD_TARGET) OFA_DONT_USE='$$(DONT_USE)' \
+	  OFA_FILL_CELLS='$$(PORT_FILL_CELLS)' $$($(1)_LAYOUT) flow/eco.tcl > $$($(1)_DIR)/logs/5_eco_$$$$step.log 2>&1; \
+	  grep -h "^eco:\|^before\|^after" $$($(1)_DIR)/logs/5_eco_$$$$step.log | sed "s/^/$$$$step /"; \
+	  database=$$($(1)_DIR)/results/5_eco_$$$$step.odb; \
+	done; cp $$$$database $$@
 
-# final database, DEF, netlist and GDS of the ECO's own build
-$(ECO_FINAL).odb: $(ECO_RESULTS)/5_eco.odb flow/final.tcl
-	mkdir -p $(@D)
-	OFA_DB=$< OFA_FINAL=$(ECO_FINAL) $(ECO_LAYOUT) flow/final.tcl > $(ECO_LOGS)/3_final.log 2>&1
+# final database, DEF and netlist of the ECO's own build
+$$($(1)_DIR)/final/$$($(1)_DESIGN).odb: $$($(1)_DIR)/results/5_eco.odb flow/final.tcl
+	mkdir -p $$(@D)
+	OFA_DB=$$< OFA_FINAL=$$($(1)_DIR)/final/$$($(1)_DESIGN) $$($(1)_LAYOUT) flow/final.tcl > $$($(1)_DIR)/logs/3_final.log 2>&1
+
+endef
+
+# release 1.1's ECO of the partition
+PORT_ECO_DESIGN := ofa_port
+PORT_ECO_DIR := $(ECO_PORT)
+PORT_ECO_RELEASED := $(BUILD)/ofa_port/synth/netlist.v
+PORT_ECO_ROUTED := $(PORT_FINAL)
+PORT_ECO_REGISTERS := $(ECO_REGISTERS)
+PORT_ECO_LAYOUT = $(ECO_LAYOUT)
+PORT_ECO_CHAINS = $(SCAN_CHAINS_ofa_port)
+PORT_ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
+PORT_ECO_LAYERS := OFA_MIN_LAYER=M2 OFA_MIN_CLOCK_LAYER=M4 OFA_MAX_LAYER=M5
+PORT_ECO_FUNC_SCAN := OFA_SCAN_ENABLE=0
+PORT_ECO_SHIFT_SCAN := OFA_SCAN_ENABLE=1
+PORT_ECO_HOLD_MARGIN = $(HOLD_MARGIN)
+PORT_ECO_STEPS = $(ECO_STEPS)
+$(eval $(call eco_stages,PORT_ECO))
 
 ECO_FLOW_RESULTS := $(ECO_PORT)/orfs/results/asap7/ofa_port/base
 $(ECO_FINAL).gds: $(ECO_FINAL).odb
@@ -243,12 +268,14 @@ models-check-eco: $(ECO_VIEW_FILES) final-ofa_top_eco
 
 # scan shift through every chain of the changed partition's netlist, and through the released top with
 # that netlist in each of its four partitions, against the chain lengths after the ECO (specification,
-# section Scan)
+# section Scan). The partition's chains, two flops apart, also show the balance rule failing at a limit
+# of one flop
 ECO_SCAN_LENGTHS ?= 1299 1298 1300 1300
 ECO_SCAN_ARGS = $(shell echo $(ECO_SCAN_LENGTHS) | awk '{ for (chain = 1; chain <= NF; chain++) printf " +$(1)%d=%s", chain - 1, $$chain }')
 
 scan-ofa_port_eco: $(ECO_FINAL).odb
 	$(MAKE) -C tests scan SCAN_NETLIST=$(ECO_FINAL).v SCAN_ARGS='$(call ECO_SCAN_ARGS,length)'
+	$(MAKE) -C tests scan-balance-proof SCAN_BALANCE_NETLIST=$(ECO_FINAL).v
 .PHONY: scan-ofa_port_eco
 
 scan-ofa_top_eco: $(ECO_FINAL).odb $(TOP_FINAL).odb
@@ -314,3 +341,149 @@ check-top-unchanged: $(TOP_FINAL).gds $(TOP_ECO_FINAL).gds tests/check_top_uncha
 	$(PYTHON_EXE) tests/check_top_unchanged.py --def $(TOP_FINAL).def $(TOP_ECO_FLOW_RESULTS)/6_final.def \
 	  --gds $(TOP_FINAL).gds $(TOP_ECO_FINAL).gds --partition ofa_port
 .PHONY: check-top-unchanged
+
+# release 1.2: the functional ECO of the released top, over the partition of release 1.1.1
+TOP12 := $(BUILD)/ofa_top_1_2
+TOP12_FINAL := $(TOP12)/final/ofa_top
+TOP12_VIEWS := $(TOP12)/views
+RTL_ofa_top_1_2 = $(patsubst $(RTL_DIR)/%,$(R12_SOURCES)/rtl/%,$(RTL_ofa_top))
+TOP12_LAYOUT = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) OFA_LEFS='$(LEFS) $(ECO_VIEWS)/ofa_port.lef' \
+	OFA_REPORTS=$(TOP12)/reports OFA_LIBS_SS='$(call corner_libs,SS) $(ECO_VIEWS)/ofa_port_SS.lib' \
+	OFA_LIBS_TT='$(call corner_libs,TT) $(ECO_VIEWS)/ofa_port_TT.lib' OFA_LIBS_FF='$(call corner_libs,FF) $(ECO_VIEWS)/ofa_port_FF.lib' \
+	$(PLACE_ROUTE) -threads $(THREADS) -exit
+
+# synthesis of the changed RTL, with the released top's script and settings
+$(TOP12)/stamps/synth.sum: $(R12_SOURCES)/applied FORCE
+	$(call stamp,$(RTL_ofa_top_1_2) constraints/ofa_top/func.sdc tools/synthesis.tcl tools/tools.mk,$(SYNTH_SETTINGS_ofa_top))
+
+$(TOP12)/synth/netlist.v: $(TOP12)/stamps/synth.sum
+	rm -rf $(TOP12)/synth
+	mkdir -p $(TOP12)/synth/reports
+	SYNTH_TOP=ofa_top SYNTH_RTL='$(RTL_ofa_top_1_2)' SYNTH_BLACKBOX='$(BLACKBOX_ofa_top)' SYNTH_KEEP='$(KEEP_ofa_top)' \
+	SYNTH_LIBS='$(call corner_libs,SS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_CLOCK_GATING='$(CLOCK_GATING_ofa_top)' \
+	SYNTH_SDC=constraints/ofa_top/func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium SYNTH_LEAK_PRICE=0.04 \
+	SYNTH_STAGES=$(TOP12)/synth/stages SYNTH_REPORTS=$(TOP12)/synth/reports \
+	SYNTH_NETLIST=$(TOP12)/synth/netlist.v \
+	$(call synthesize,$(TOP12))
+
+synth-ofa_top_1_2: $(TOP12)/synth/netlist.v
+.PHONY: synth-ofa_top_1_2
+
+# the stages as for the partition, with the released top's layers, hold margin and repair, which
+# leaves scan_en's tree as placed and has no ECO stage by mode and corner
+TOP12_DESIGN := ofa_top
+TOP12_DIR := $(TOP12)
+TOP12_RELEASED := $(BUILD)/ofa_top/synth/netlist.v
+TOP12_ROUTED := $(TOP_FINAL)
+TOP12_REGISTERS := eco/ofa_top.registers
+TOP12_CHAINS = $(SCAN_CHAINS_ofa_top)
+# the released top keeps +57 ps at sign-off, so a margin above its slack would buffer paths that the
+# change leaves alone; its new paths start at input ports and register outputs beside the egress
+TOP12_SETUP_MARGIN := 0
+TOP12_REPAIR_HOLD := OFA_HOLD_RELEASED_NETS=1
+TOP12_LAYERS := OFA_MIN_LAYER=M2 OFA_MIN_CLOCK_LAYER=M4 OFA_MAX_LAYER=M7
+TOP12_FUNC_SCAN :=
+TOP12_SHIFT_SCAN :=
+TOP12_HOLD_MARGIN = $(TOP_HOLD_MARGIN)
+TOP12_STEPS :=
+$(eval $(call eco_stages,TOP12))
+
+$(TOP12_FINAL)_%.spef: $(TOP12_FINAL).odb flow/read_layout.tcl
+	OFA_DB=$< OFA_SDC=constraints/ofa_top/func.sdc OFA_CORNERS=$* OFA_SPEF=$@ \
+	$(TOP12_LAYOUT) flow/read_layout.tcl > $(TOP12)/logs/6_parasitics_$*.log 2>&1
+
+# GDS with the partition of release 1.1.1
+TOP12_FLOW_RESULTS := $(TOP12)/orfs/results/asap7/ofa_top/base
+$(TOP12_FINAL).gds: $(TOP12_FINAL).odb $(ECO_FINAL).gds $(ECO_VIEWS)/ofa_port.lef
+	rm -rf $(TOP12)/orfs
+	mkdir -p $(TOP12_FLOW_RESULTS) $(TOP12)/orfs/logs/asap7/ofa_top/base
+	cp $(TOP12_FINAL).odb $(TOP12_FLOW_RESULTS)/6_final.odb
+	cp $(TOP12_FINAL).def $(TOP12_FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ofa_top/config.mk \
+	  WORK_HOME=$(TOP12)/orfs OFA_ROOT=$(ROOT) OFA_NETLIST=$(TOP12)/synth/netlist.v \
+	  OFA_SCAN_CHAINS='$(SCAN_CHAINS_ofa_top)' OFA_VIEWS=$(ECO_VIEWS) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' $(PNR_FLOW_VARS) do-gds > $(TOP12)/logs/6_gds.log 2>&1
+	cp $(TOP12_FLOW_RESULTS)/6_final.gds $@
+
+$(TOP12_FINAL).png: $(TOP12_FINAL).odb flow/ofa_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS) $(ECO_VIEWS)/ofa_port.lef' PICTURE_DEF=$(TOP12_FINAL).def PICTURE_FILE=$@ \
+	openroad -exit flow/ofa_top/picture.tcl > $(TOP12)/logs/6_picture.log 2>&1
+
+# views of the changed top, one corner per run
+$(TOP12_VIEWS)/ofa_top_%.lib: $(TOP12_FINAL).odb $(ECO_VIEWS)/ofa_port_%.lib flow/ofa_top/views.tcl flow/clock_arcs.tcl \
+	  flow/read_layout.tcl constraints/ofa_top/func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/ofa_top/func.sdc > $(@D)/ofa_top_$*.sdc
+	OFA_DB=$(TOP12_FINAL).odb OFA_SDC=$(@D)/ofa_top_$*.sdc OFA_CORNERS=$* OFA_VIEWS=$(@D) OFA_SPEF=$(@D)/ofa_top_$*.spef \
+	$(TOP12_LAYOUT) flow/ofa_top/views.tcl > $(@D)/ofa_top_$*.log 2>&1
+
+$(TOP12_VIEWS)/ofa_top.lef: $(TOP12_VIEWS)/ofa_top_SS.lib
+
+TOP12_VIEW_FILES := $(TOP12_VIEWS)/ofa_top.lef $(foreach corner,SS TT FF,$(TOP12_VIEWS)/ofa_top_$(corner).lib)
+final-ofa_top_1_2: $(TOP12_FINAL).gds $(TOP12_FINAL)_SS.spef $(TOP12_FINAL)_FF.spef $(TOP12_FINAL).png $(TOP12_VIEW_FILES)
+.PHONY: final-ofa_top_1_2
+
+# the sign-off's [frozen] table of release 1.2's top, from the ECO's lists; the ECO routes on M2 to M7,
+# so the grid's layers above are held as well
+signoff/ofa_top_1_2.frozen.toml: $(TOP12)/results/1_scan.odb flow/eco/frozen.py
+	python3 flow/eco/frozen.py --start build/ofa_top/final/ofa_top.def $(foreach layer,V7 M8 V8 M9,--layer $(layer)) $(TOP12)/removed_cells.txt $(TOP12)/added_registers.txt \
+	  $(TOP12)/stitched.txt $@
+
+# every cell, pin and net that the ECO touched, and the picture of the changed cells
+runs/ofa_top_1_2_changes.txt: $(TOP12_FINAL).odb flow/eco/changes.py
+	python3 flow/eco/changes.py $(TOP_FINAL).def $(TOP12_FINAL).def $@
+
+$(TOP12)/eco.png: $(TOP12_FINAL).odb runs/ofa_top_1_2_changes.txt flow/eco/picture.py
+	$(PYTHON_EXE) flow/eco/picture.py --mark 3 $(TOP12_FINAL).def runs/ofa_top_1_2_changes.txt $@
+
+images-1.2: $(TOP12)/eco.png $(TOP12_FINAL).png
+	convert $(TOP12)/eco.png -resize 500x -strip -colors 16 doc/images/ofa_top_1_2_eco.png
+	convert $(TOP12_FINAL).png -resize 600x -strip -colors 64 doc/images/ofa_top_1_2.png
+.PHONY: images-1.2
+
+# scan shift through the changed top with release 1.1.1's partition in its four copies; the top's
+# chains keep their lengths, since the change adds no register
+SCAN_TOP_1_2 = BUILD=$(BUILD)/tests_1_2 SCAN_TOP_NETLIST=$(TOP12_FINAL).v SCAN_TOP_PARTITION=$(ECO_FINAL).v \
+	SCAN_TOP_ARGS="$(call ECO_SCAN_ARGS,port_length) +port_flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(ECO_FINAL).v)"
+
+scan-ofa_top_1_2: $(ECO_FINAL).odb $(TOP12_FINAL).odb
+	$(MAKE) -C tests scan-top $(SCAN_TOP_1_2)
+	$(MAKE) -C tests scan-top-balance-proof $(SCAN_TOP_1_2)
+.PHONY: scan-ofa_top_1_2
+
+# flat timing and clock insertion of the changed top over release 1.1.1's partition
+FLAT_1_2 = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_LEFS='$(LEFS)' FLAT_LIBS_SS='$(call corner_libs,SS)' \
+	FLAT_LIBS_FF='$(call corner_libs,FF)' FLAT_SDC=tests/flat/flat.sdc FLAT_TOP=$(TOP12_FINAL).v FLAT_PARTITION=$(ECO_FINAL).v \
+	FLAT_TOP_SPEF='SS $(TOP12_FINAL)_SS.spef FF $(TOP12_FINAL)_FF.spef' \
+	FLAT_PARTITION_SPEF='SS $(ECO_VIEWS)/ofa_port_SS.spef FF $(ECO_VIEWS)/ofa_port_FF.spef' \
+	$(PLACE_ROUTE) -threads $(THREADS) -exit
+
+$(BUILD)/flat_1_2/%.txt: $(TOP12_FINAL).odb $(TOP12_FINAL)_SS.spef $(TOP12_FINAL)_FF.spef $(ECO_VIEW_FILES) \
+	  tests/flat/read_flat.tcl tests/flat/flat.sdc tests/flat/%.tcl
+	mkdir -p $(@D)
+	rm -f $@ $@.new
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner FLAT_REPORT=$@.new $(FLAT_1_2) tests/flat/$*.tcl > $(@D)/$*_$$corner.log 2>&1 || status=1; \
+	done; cat $@.new; [ -z "$${status:-}" ] && mv $@.new $@
+
+flat-timing-1.2: $(BUILD)/flat_1_2/timing.txt
+flat-clocks-1.2: $(BUILD)/flat_1_2/clocks.txt
+.PHONY: flat-timing-1.2 flat-clocks-1.2
+
+# SLVT share of release 1.1.1's partition and of the block over it with the changed top
+check-vt-1.2: $(ECO_FINAL).odb $(TOP12_FINAL).odb tests/check_vt.tcl
+	mkdir -p $(BUILD)/vt_1_2
+	rm -f $(BUILD)/vt_1_2/counts.txt
+	VT_LIMIT_PCT=$(VT_LIMIT_PCT) VT_REPORT=$(BUILD)/vt_1_2/counts.txt VT_LEFS='$(LEFS) $(ECO_VIEWS)/ofa_port.lef' \
+	  VT_LEVEL=ofa_port VT_COPIES=4 VT_DB=$(ECO_FINAL).odb $(PLACE_ROUTE) -exit tests/check_vt.tcl > $(BUILD)/vt_1_2/ofa_port.log 2>&1
+	VT_LIMIT_PCT=$(VT_LIMIT_PCT) VT_REPORT=$(BUILD)/vt_1_2/counts.txt VT_LEFS='$(LEFS) $(ECO_VIEWS)/ofa_port.lef' \
+	  VT_LEVEL=ofa_top VT_COPIES=1 VT_DB=$(TOP12_FINAL).odb $(PLACE_ROUTE) -exit tests/check_vt.tcl > $(BUILD)/vt_1_2/ofa_top.log 2>&1; \
+	  status=$$?; grep -E '^(ofa_|block|check_vt)' $(BUILD)/vt_1_2/ofa_top.log; exit $$status
+.PHONY: check-vt-1.2
+
+# the timing models of release 1.2 against the netlists that they stand for
+models-check-1.2: $(ECO_VIEW_FILES) final-ofa_top_1_2
+	$(MAKE) models-check MODELS=$(BUILD)/models/compare_1_2 MODELS_PORT_FINAL=$(ECO_FINAL) \
+	  MODELS_PORT_VIEWS=$(ECO_VIEWS) MODELS_TOP_FINAL=$(TOP12_FINAL) MODELS_TOP_VIEWS=$(TOP12_VIEWS)
+.PHONY: models-check-1.2

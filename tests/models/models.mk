@@ -6,6 +6,7 @@ MODELS ?= $(BUILD)/models/compare
 
 # the levels under comparison, release 1.0.1 unless a caller names others
 MODELS_PORT_FINAL ?= $(PORT_FINAL)
+MODELS_TOP_FINAL ?= $(TOP_FINAL)
 MODELS_PORT_VIEWS ?= $(PORT_VIEWS)
 MODELS_TOP_VIEWS ?= $(TOP_VIEWS)
 
@@ -39,29 +40,29 @@ $(MODELS)/cell.sdc: tests/models/top_cell.sdc constraints/ofa_top/func.sdc
 	grep -q set_output_delay $@
 
 # both levels flat
-$(MODELS)/flat_%.txt: $(TOP_FINAL).v $(TOP_FINAL)_%.spef $(MODELS_PORT_FINAL).v $(MODELS_PORT_VIEWS)/ofa_port_%.lib $(MODELS)/flat.sdc \
+$(MODELS)/flat_%.txt: $(MODELS_TOP_FINAL).v $(MODELS_TOP_FINAL)_%.spef $(MODELS_PORT_FINAL).v $(MODELS_PORT_VIEWS)/ofa_port_%.lib $(MODELS)/flat.sdc \
 	  tests/flat/read_flat.tcl tests/models/flat.tcl $(MODELS_SESSION)
 	rm -f $@
 	FLAT_CORNER=$* FLAT_SDC=$(MODELS)/flat.sdc FLAT_LEFS='$(LEFS)' FLAT_LIBS_$*='$(call corner_libs,$*)' \
-	FLAT_TOP=$(TOP_FINAL).v FLAT_PARTITION=$(MODELS_PORT_FINAL).v FLAT_TOP_SPEF='$* $(TOP_FINAL)_$*.spef' \
+	FLAT_TOP=$(MODELS_TOP_FINAL).v FLAT_PARTITION=$(MODELS_PORT_FINAL).v FLAT_TOP_SPEF='$* $(MODELS_TOP_FINAL)_$*.spef' \
 	FLAT_PARTITION_SPEF='$* $(MODELS_PORT_VIEWS)/ofa_port_$*.spef' MODELS_LEVELS_REPORT=$@ \
 	$(MODELS_RUN) tests/models/flat.tcl > $(MODELS)/flat_$*.log 2>&1
 
 # the top's netlist with the partition's views, across the levels and at the top's ports
-$(MODELS)/views_%.txt $(MODELS)/netlist_%.txt: $(TOP_FINAL).v $(TOP_FINAL)_%.spef $(MODELS_PORT_VIEWS)/ofa_port_%.lib $(MODELS)/top.sdc \
+$(MODELS)/views_%.txt $(MODELS)/netlist_%.txt: $(MODELS_TOP_FINAL).v $(MODELS_TOP_FINAL)_%.spef $(MODELS_PORT_VIEWS)/ofa_port_%.lib $(MODELS)/top.sdc \
 	  tests/models/top.tcl $(MODELS_SESSION)
 	rm -f $(MODELS)/views_$*.txt $(MODELS)/netlist_$*.txt
 	MODELS_LEFS='$(LEFS) $(MODELS_PORT_VIEWS)/ofa_port.lef' MODELS_LIBS='$(call corner_libs,$*) $(MODELS_PORT_VIEWS)/ofa_port_$*.lib' \
-	MODELS_NETLIST=$(TOP_FINAL).v MODELS_SPEF=$(TOP_FINAL)_$*.spef MODELS_SDC=$(MODELS)/top.sdc \
+	MODELS_NETLIST=$(MODELS_TOP_FINAL).v MODELS_SPEF=$(MODELS_TOP_FINAL)_$*.spef MODELS_SDC=$(MODELS)/top.sdc \
 	MODELS_LEVELS_REPORT=$(MODELS)/views_$*.txt MODELS_PORTS_REPORT=$(MODELS)/netlist_$*.txt \
 	$(MODELS_RUN) tests/models/top.tcl > $(MODELS)/top_$*.log 2>&1
 
 # the top's model as one cell
-$(MODELS)/model_%.txt: $(MODELS_TOP_VIEWS)/ofa_top_%.lib $(MODELS_TOP_VIEWS)/ofa_top.lef $(TOP_FINAL).v $(MODELS)/cell.sdc \
+$(MODELS)/model_%.txt: $(MODELS_TOP_VIEWS)/ofa_top_%.lib $(MODELS_TOP_VIEWS)/ofa_top.lef $(MODELS_TOP_FINAL).v $(MODELS)/cell.sdc \
 	  tests/models/cell.tcl $(MODELS_SESSION)
 	rm -f $@
 	MODELS_LEFS='$(LEFS) $(MODELS_TOP_VIEWS)/ofa_top.lef' MODELS_LIBS='$(call corner_libs,$*) $(MODELS_TOP_VIEWS)/ofa_top_$*.lib' \
-	MODELS_NETLIST=$(TOP_FINAL).v MODELS_WRAPPER=$(MODELS)/ofa_top_cell_$*.v MODELS_SDC=$(MODELS)/cell.sdc \
+	MODELS_NETLIST=$(MODELS_TOP_FINAL).v MODELS_WRAPPER=$(MODELS)/ofa_top_cell_$*.v MODELS_SDC=$(MODELS)/cell.sdc \
 	MODELS_PORTS_REPORT=$@ $(MODELS_RUN) tests/models/cell.tcl > $(MODELS)/model_$*.log 2>&1
 
 MODELS_PARTITION = python3 tests/models/compare.py --title "partition views against flat" $(MODELS_PARTITION_LIMITS) \

@@ -1,0 +1,92 @@
+include = ["signoff/ofa_top.limits.toml", "signoff/ofa_top.sources.toml", "signoff/ofa_top.common.toml", "signoff/ofa_top_1_2.frozen.toml"]
+design = "designs/ofa_top_1_2.json"
+patience = 3
+
+# release 1.2: the released routed top with the functional ECO of the egress, over the partition of
+# release 1.1.1, proved against the synthesis of the changed RTL
+[files]
+synth = "build/ofa_top_1_2/synth/netlist.v"
+def = "build/ofa_top_1_2/final/ofa_top.def"
+gds = "build/ofa_top_1_2/final/ofa_top.gds"
+
+# Targets of the ECO, from its plan: the 8 cells of the four new cones with up to 8 buffers of the
+# repair, the 5 gates that the patch sweeps, no released cell moved or resized, and the nets of the
+# new cells with as many again for neighbours that the router rewires
+
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
+
+# Mutants
+
+# The draw is held to the changed module and the top's own wiring. Every other module of the top is
+# the RTL of release 1.1.1, whose top configuration draws over all of them and passes.
+
+[[mutants.keep]]
+module = "ofa_clock_divider"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_sram"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_port"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_buffer_read"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_buffer_write"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_counters"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_regs"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_ring_bridge"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_ring_node"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+[[mutants.keep]]
+module = "ofa_sync_distribution"
+reason = "unchanged since release 1.1.1, whose top sign-off draws its mutants over every module"
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+[[macro]]
+name = "ofa_port"
+lef = "build/ofa_port_eco/views/ofa_port.lef"
+gds = "build/ofa_port_eco/final/ofa_port.gds"
+lib = { slow = "build/ofa_port_eco/views/ofa_port_SS.lib", typical = "build/ofa_port_eco/views/ofa_port_TT.lib", fast = "build/ofa_port_eco/views/ofa_port_FF.lib" }
+report = "build/signoff/ofa_port_eco/report.json"
