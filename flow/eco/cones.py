@@ -171,11 +171,16 @@ def main():
         master, connections = changed.cells[instance]
         pending.extend(net for pin, net in connections.items() if pin not in OUTPUT_PINS and net)
 
-    # where the cones join the routed database
+    # where the cones join the routed database; an input port whose one load is its port buffer is
+    # joined after that buffer, so that the port still meets no logic
     joins = {}
     for net in sorted(boundary):
         if net in changed.inputs:
-            joins[net] = net
+            loads = layout.loads.get(net, [])
+            if len(loads) == 1 and layout.cells[loads[0][0]][0].startswith("BUF"):
+                joins[net] = layout.cells[loads[0][0]][1]["Y"]
+            else:
+                joins[net] = net
             continue
         instance, pin = changed.driver[net]
         if instance in added:
