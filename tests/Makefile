@@ -27,9 +27,25 @@ divider: | $(BUILD)
 	printf '%s\n' $(KIT) $(call RTL,$(RTL_SOURCES)) $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tests/divider/divider_tb.sv > $(BUILD)/divider.f
 	$(SIMULATE) $(BUILD)/divider.f divider_tb $(BUILD)/divider.log
 
+# rst_n rises 30 CORE cycles after div_sync, with every control output checked from the rise, and
+# again at the specification's minimum lead of 18, with the outputs on the divided clocks checked once
+# the D2 and D4 logic has left reset; FOUR_STATE_ARGS adds plusargs to both
+FOUR_STATE_LIST = $(KIT) $(call RTL,$(RTL_SOURCES)) $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tests/four_state/four_state_tb.sv
+
 four-state: | $(BUILD)
-	printf '%s\n' $(KIT) $(call RTL,$(RTL_SOURCES)) $(ROOT)/tb/fakeram_256x128.v $(ROOT)/tests/four_state/four_state_tb.sv > $(BUILD)/four_state.f
-	$(SIMULATE) $(BUILD)/four_state.f four_state_tb $(BUILD)/four_state.log
+	printf '%s\n' $(FOUR_STATE_LIST) > $(BUILD)/four_state.f
+	$(SIMULATE) $(BUILD)/four_state.f four_state_tb $(BUILD)/four_state.log $(FOUR_STATE_ARGS)
+	$(SIMULATE) $(BUILD)/four_state.f four_state_tb $(BUILD)/four_state_lead_18.log +lead=18 +settle=21 $(FOUR_STATE_ARGS)
+
+# the counters' check must fail at a lead of 16 CORE cycles, which leaves WORDS_READ unknown from release
+# 1.2 on, so RTL_SOURCES must name the RTL of release 1.2
+.PHONY: four-state-proof
+
+four-state-proof: | $(BUILD)
+	printf '%s\n' $(FOUR_STATE_LIST) > $(BUILD)/four_state_proof.f
+	if $(SIMULATE) $(BUILD)/four_state_proof.f four_state_tb $(BUILD)/four_state_lead_16.log +lead=16 +settle=21; then \
+	  echo "four-state-proof: +lead=16 passed"; exit 1; fi
+	grep -m 1 '^ERROR.*: WORDS_READ\[[0-9]*\] of port [0-3] reads .* unknown after reset' $(BUILD)/four_state_lead_16.log
 
 # the bench runs from the repository root, where it finds tests/cases
 latency: | $(BUILD)
@@ -168,21 +184,22 @@ port-reset-proof: | $(BUILD)
 	  grep -m 1 "^ERROR.*: $${bad#*:}:" $$log || exit 1; done
 
 # clock-domain crossings of the patched copy: the generator lists every register pair on different clocks
-# and writes the monitor, which the full-chip runs carry. The released RTL is listed too, for the pairs that
-# the ECO adds. CROSSING_LIST names another file list to run the bench with (it must not name the monitor),
-# CROSSING_ARGS more plusargs and CROSSING_WORK the generator's folder
+# and writes the monitor, which the full-chip runs carry. The RTL of CROSSING_RELEASED is listed too, for the
+# pairs that the release adds. CROSSING_LIST names another file list to run the bench with (it must not name
+# the monitor), CROSSING_ARGS more plusargs and CROSSING_WORK the generator's folder
 CROSSING_RUNS := framing workload multiframe resync div_sync overhead registers counters cm_steps egress resets reset_min
 CROSSING_MONITOR := $(ROOT)/tests/crossings/ofa_crossing_monitor.sv
+CROSSING_RELEASED ?= $(ROOT)/rtl
 CROSSING_WORK ?= $(BUILD)/crossings
 CROSSING_LIST ?= $(CROSSING_WORK)/bench.f
-CROSSING_SOURCES = $(ROOT)/tests/crossings/crossings.py $(call RTL,$(ECO_SOURCES)/rtl) $(call RTL,$(ROOT)/rtl)
+CROSSING_SOURCES = $(ROOT)/tests/crossings/crossings.py $(call RTL,$(ECO_SOURCES)/rtl) $(call RTL,$(CROSSING_RELEASED))
 
 .PHONY: crossings crossings-silicon-order crossing-list $(addprefix crossing-,$(CROSSING_RUNS))
 
 $(CROSSING_WORK)/crossings.json: $(CROSSING_SOURCES)
 	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(ECO_SOURCES)/rtl --work $(CROSSING_WORK) \
 	  --monitor $(CROSSING_MONITOR)
-	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(ROOT)/rtl --work $(CROSSING_WORK)/released
+	python3 $(ROOT)/tests/crossings/crossings.py --rtl $(CROSSING_RELEASED) --work $(CROSSING_WORK)/released
 	printf '%s\n' +incdir+$(ECO_SOURCES)/tb $(KIT) $(call RTL,$(ECO_SOURCES)/rtl) $(SPACING_BENCH) > $(CROSSING_WORK)/bench.f
 
 crossing-list: $(CROSSING_WORK)/crossings.json
@@ -257,3 +274,26 @@ scan-top: scan-cells
 	  echo $(SCAN_TOP_NETLIST); echo $(ROOT)/tests/scan/scan_top_tb.sv; } > $(BUILD)/scan_top.f
 	$(SIMULATE) $(BUILD)/scan_top.f scan_top_tb $(BUILD)/scan_top.log +flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(SCAN_TOP_NETLIST)) \
 	  $(SCAN_TOP_ARGS)
+
+# the balance rule must fail on release 1.1's ECO partition, whose chains lie two flops apart, once the
+# limit is one flop, while the same netlist passes at the default limit
+SCAN_BALANCE_NETLIST ?= $(ROOT)/build/ofa_port_eco/final/ofa_port.v
+SCAN_BALANCE_MESSAGE := balance in the partition: longest chain 2 with 1300 flops and shortest chain 1 with 1298 differ by 2, over the limit of 1
+
+.PHONY: scan-balance-proof
+
+scan-balance-proof:
+	$(MAKE) scan BUILD=$(BUILD)/scan_balance_control SCAN_NETLIST=$(SCAN_BALANCE_NETLIST) SCAN_ARGS=
+	if $(MAKE) scan BUILD=$(BUILD)/scan_balance SCAN_NETLIST=$(SCAN_BALANCE_NETLIST) SCAN_ARGS=+balance=1; then \
+	  echo "scan-balance-proof: +balance=1 passed"; exit 1; fi
+	grep -x '$(SCAN_BALANCE_MESSAGE)' $(BUILD)/scan_balance/scan.log
+	grep -x 'scan shift: [0-9]* flops in 4 chains, 1 faults' $(BUILD)/scan_balance/scan.log
+
+# the same at the top: its CORE chains lie one flop apart, so a limit of none must fail them alone
+scan-top-balance-proof:
+	if $(MAKE) scan-top BUILD=$(BUILD)/scan_top_balance SCAN_TOP_ARGS='$(SCAN_TOP_ARGS) +top_balance=0'; then \
+	  echo "scan-top-balance-proof: +top_balance=0 passed"; exit 1; fi
+	grep -x "balance in the top's CORE chains: .* differ by 1, over the limit of 0" $(BUILD)/scan_top_balance/scan_top.log
+	grep -x 'scan shift: .*, 1 faults' $(BUILD)/scan_top_balance/scan_top.log
+
+.PHONY: scan-top-balance-proof

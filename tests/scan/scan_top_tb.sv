@@ -69,6 +69,8 @@ module scan_top_tb;
     int port_flops;
     int total = 0;
     int failures = 0;
+    int top_limit;
+    int port_limit;
     for (int chain = 0; chain < 4; chain++)
       if (!$value$plusargs($sformatf("port_length%0d=%%d", chain), port_lengths[chain])) netlist = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -126,16 +128,36 @@ module scan_top_tb;
                    port_flops);
           failures++;
         end
-    for (int chain = FIRST_TOP_CHAIN + 1; chain < RING_CHAIN; chain++)
-      if (lengths[chain] > lengths[FIRST_TOP_CHAIN] + 1 || lengths[chain] + 1 < lengths[FIRST_TOP_CHAIN]) begin
-        $display("chains %0d and %0d differ by more than one flop", chain, FIRST_TOP_CHAIN);
-        failures++;
-      end
+
+    // balance of the top's CORE chains, and with the partition's netlist of the four chains through each
+    // copy. The RING chain is alone on its clock
+    if (!$value$plusargs("top_balance=%d", top_limit)) top_limit = 1;
+    if (!$value$plusargs("balance=%d", port_limit)) port_limit = 2;
+    failures += balance(lengths, FIRST_TOP_CHAIN, RING_CHAIN - 1, "the top's CORE chains", top_limit);
+    if (netlist)
+      for (int port = 0; port < 4; port++)
+        failures += balance(lengths, 4 * port, 4 * port + 3, $sformatf("u_port%0d", port), port_limit);
 
     $display("scan shift: %0d top flops in %0d chains, %0d partition chains, %0d faults", total,
              CHAINS - FIRST_TOP_CHAIN, FIRST_TOP_CHAIN, failures);
     if (failures) $display("TEST FAIL");
     else $display("TEST PASS");
   endtask
+
+  // the longest chain against the shortest, over the chains from first to last that shifted through
+  function automatic int balance(int lengths [CHAINS], int first, int last, string name, int limit);
+    int longest = -1;
+    int shortest = -1;
+    for (int chain = first; chain <= last; chain++)
+      if (lengths[chain] > 0) begin
+        if (longest < 0 || lengths[chain] > lengths[longest]) longest = chain;
+        if (shortest < 0 || lengths[chain] < lengths[shortest]) shortest = chain;
+      end
+    if (longest < 0) return 0;
+    $display("balance in %s: longest chain %0d with %0d flops and shortest chain %0d with %0d differ by %0d, %s the limit of %0d",
+             name, longest, lengths[longest], shortest, lengths[shortest], lengths[longest] - lengths[shortest],
+             lengths[longest] - lengths[shortest] > limit ? "over" : "within", limit);
+    return lengths[longest] - lengths[shortest] > limit;
+  endfunction
 
 endmodule
