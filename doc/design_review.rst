@@ -544,13 +544,163 @@ order.
        taken one CLK_D2 period later, so one more word is loaded and that one
        moves uncounted instead. The word is always the right one. After
        ``rst_n`` the counters are cleared, so the count is right.
-     - Open. ``ofa_egress`` must take ``sent`` from the handshake at the pins
-       on the edge that takes the reset as well, which changes the top.
-       Neither release carries that change, and the ECO of release 1.1.1
-       changes the partition alone. The interface specification (section
-       Where requests meet) gives the outcome, and ``eg{p}_ready`` held low
-       across ``PORT_RESET`` keeps ``WORDS_READ`` exact, as the bench's
-       resets run does.
+     - Fixed in release 1.2 by its RTL patch of the top (``eco/egress.patch``),
+       in which ``ofa_egress`` takes ``sent`` from the handshake at the pins
+       on the edge that takes the reset as well (section Review of the
+       release 1.2 change). Releases 1.0.1 and 1.1.1 keep the miss, since the
+       ECO of release 1.1.1 changes the partition alone. For them the
+       interface specification (section Where requests meet) gives the
+       outcome, and ``eg{p}_ready`` held low across ``PORT_RESET`` keeps
+       ``WORDS_READ`` exact, as the bench's resets run does.
      - port reset test (run record Port reset against the egress handshake),
-       whose count check fails in 7 of its 24 runs on each release, in both
-       orders and both phases. It is a listed miss in ``signoff/pending``.
+       whose count check fails in 7 of its 24 runs on releases 1.0.1 and
+       1.1.1, in both orders and both phases, a listed miss in
+       ``signoff/pending``. On the sources of release 1.2 all 24 runs pass.
+
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 takes the reset off the ``sent`` flag of ``ofa_egress``, so that
+the word that moves on ``eg{p}`` at the CLK_D2 edge at which the egress takes
+the port's divided reset is counted in ``WORDS_READ``. It answers R39. The
+change was reviewed from its RTL patch over those of release 1.1, the
+specification's sections Resets, Scan and Crossings between CORE and the
+divided clocks, the interface specification's sections Egress, Registers,
+Where requests meet and Resets, and the RTL of ``ofa_egress``,
+``ofa_sync_distribution``, ``ofa_counters`` and ``ofa_regs``, edge by edge in
+the RTL's order and in silicon's. The cases were then run on the patched
+sources, and the timing of the ``sent`` cones was read from the released
+routed top at SS and FF with the router's extraction.
+
+The following cases work. For ``PORT_RESET`` and ``rst_n``, rising on a
+CLK_D2 edge and between two, in both orders, the word that moves at the taking
+edge is counted against its own tributary (``sent_trib`` takes ``eg{p}_trib``
+from before the edge), ``sent`` is low from the next edge, and it is 0 again at the edge that
+takes the release, after which words come only from new data. With ready raised once
+``rst_div`` is high, the held word moves and is counted in silicon's order,
+and is dropped uncounted in the RTL's order, which takes a reset that rises on
+a CLK_D2 edge one period earlier. With ready low no word moves. The port reset
+test passes in all 24 runs (7 fail on release 1.0.1) and its four bad inputs
+still fail. After ``rst_n`` falls ``sent`` is low within six CORE cycles,
+while the counters stay in reset until the third CORE edge after the rise, so
+no move around the reset is counted. ``rst_div`` stays high without a gap
+when ``rst_n`` comes while ``PORT_RESET`` is set. From a random start (six
+seeds, with ``sent`` flags high at power-up in each) every ``WORDS_READ`` reads
+0 after reset. A ring read cannot meet the count of the word at the taking edge,
+which lands at most six CORE cycles after the ``PORT_RESET`` write executes,
+while the next access comes at least one ring frame later. A ``PORT_RESET`` of one port leaves the
+flags and counts of the others alone, and the resets, reset_min, counters and
+egress runs of the full-chip bench pass in both orders. ``sent`` stays a scan
+flop and only its functional cone changes. At present that cone is an AND3 of
+``eg{p}_ready``, ``eg{p}_valid`` and the inverted divided reset (``_62402_``
+with the buffer ``rebuffer36837`` on port 0, ``_62404_``, ``_62405_`` and
+``_62406_`` on ports 1 to 3, and the hold buffer ``hold51866`` on
+``eg3_ready``). Its worst setup at SS comes from the reset term, +341.8 ps
+(port 1) to +419.8 ps (port 0), and from ``eg{p}_ready`` it is +714.7 ps or
+more. Its worst hold at FF comes from ``eg{p}_ready``, +39.9 to +45.7 ps, and
+from ``eg{p}_valid`` it is +51.2 ps or more. With the AND2x2 that synthesis of
+release 1.2 gives, put in place of each AND3 on the same wires, the hold from
+``eg{p}_ready`` reads +36.9 to +42.0 ps, and +24.6 ps on port 0 without its
+buffer. The change therefore costs up to 21 ps of hold on that path. It stays
+above the top's 10 ps hold margin and its worst hold of +6.1 ps, and setup
+improves. The layout of release 1.2 itself was not timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R40
+     - medium
+     - The full-chip bench does not see the change. Its resets run holds
+       ``eg{p}_ready`` low across every ``PORT_RESET``, and neither that run
+       nor reset_min reads ``WORDS_READ`` after a reset, so both pass with
+       and without the patch (on release 1.2 in both orders, and on releases
+       1.0.1 and 1.1 in the run record Bench in silicon's order). The port
+       reset test, the one run that tells the releases apart, resets port 0
+       alone with the other ports idle and restarts no traffic after the
+       release. Neither ``make tests`` nor CI runs it.
+     - A test. The resets run resets each port in turn with ``eg{p}_ready``
+       high and with it raised at the reset, while the other ports carry
+       traffic. After traffic has restarted past the release it compares
+       ``WORDS_READ`` of every port with the words that left its pins. The
+       port reset test runs in the sign-off of release 1.2.
+     - The resets run of release 1.2's bench (``eco/bench_1_2.patch``) resets
+       each port with ``eg{p}_ready`` high at the taking edge, at both phases
+       against CLK_D2, and port 0 once with ready raised at that edge, while
+       the other ports carry traffic, then compares all 16 ``WORDS_READ``
+       counters with the words at the pins. It passes on release 1.2 in the
+       sign-off bench and in both orders, and fails on release 1.1.1 with 5
+       counters one short. The port reset test reads inside the design, which
+       the sign-off bench may not, so it runs in ``make signoff`` instead.
+   * - R41
+     - low
+     - A four-state simulation with ``div_sync`` 16 CORE cycles before
+       ``rst_n`` rises, the specification's minimum (section Dividers), and
+       ``eg{p}_ready`` high. The top's divider is loaded and first rises at
+       the third CORE edge after the rise. There the egress takes
+       ``eg{p}_valid`` low and ``sent`` takes the unknown ``eg{p}_valid``
+       from before. The counters leave reset at the fourth edge and take that
+       ``sent`` with ``d2_enable`` high at the fifth, and bit 0 of all 16
+       ``WORDS_READ`` counters stays unknown, which a ring read puts on
+       ``ring_out_data``. A lead of 17 cycles fails as well and 18 passes.
+       The egress of releases 1.0.1 and 1.1.1 is clean at 16 and fails at
+       15. Silicon and a random start are not affected.
+     - The specification raises the four-state lead to 18 CORE cycles (one
+       CLK_D2 period for ``sent`` to clear after the load) and says in
+       section Resets that ``sent`` is low within seven CORE cycles once the
+       top's CLK_D2 runs. The four-state test pulses ``div_sync`` at that
+       minimum with ``eg{p}_ready`` high and reads every ``WORDS_READ`` after
+       the release.
+     - Four-state test, a run at the 18-cycle lead with ``eg{p}_ready`` high
+       that reads every ``WORDS_READ`` over the ring, beside the run at 30
+       cycles. It passes on releases 1.0.1, 1.1.1 and 1.2, and
+       ``four-state-proof`` fails release 1.2 at a lead of 16 with
+       ``WORDS_READ[0] of port 0 reads 0000000X``.
+   * - R42
+     - low
+     - The rule added to section Resets of the interface specification, that
+       logic is in reset from the edge after the one that takes the reset and
+       that a transfer at that edge completes as at any other, holds for the
+       egress's own flops but not per port. ``ofa_ingress`` takes
+       ``rst_core`` itself and clears ``ingress_valid`` at the edge that takes
+       it, so the word sampled on ``in{p}_data`` there is dropped. With the
+       divided reset rising on a CLK_D2 edge, silicon takes ``rst_core`` into
+       the buffer read logic one CORE edge after the rise and the divided
+       reset into the egress two edges after it, so the word moves while the
+       prefetch queue behind the port is in reset by the same rule.
+     - The interface specification states the rule per port. A word sampled
+       at the CORE edge that takes ``rst_core`` is ignored, and the word in
+       the egress's output register can move at the ``eg_clk`` edge that
+       takes the divided reset, up to one CLK_D2 period after the port's CORE
+       logic took ``rst_core``. The reference in section Registers to the row
+       ``PORT_RESET[p]`` set while ``eg{p}_ready`` is high, which release 1.2
+       renamed, and the specification's count of edges in reset for
+       ``sent`` follow the same wording.
+     - port reset test (check 3, and the taking edge of the trace, two CORE
+       edges after the rise in silicon's order). The ingress edge is open,
+       since no run samples a word at that edge and none is visible at the
+       pins, where the framer takes the reset one edge later.
+   * - R43
+     - low
+     - The interface specification rejects withholding the word because that
+       needs a warning one CLK_D2 period ahead, which it says no reset source
+       gives. ``PORT_RESET`` gives one. It is the top's own register, written
+       at a known CORE edge, and ``ofa_sync_distribution`` raises
+       ``rst_core`` and ``rst_div`` one edge later, so a stage could drop
+       ``eg{p}_valid`` a period before the egress takes the reset and keep
+       the reset of ``sent`` (and so avoid R41). Only ``rst_n``, asserted
+       asynchronously, gives none, and it clears the counters.
+     - The specification gives the reason that holds. Such a stage only moves
+       the last transfer one edge earlier, where it is counted in the same
+       way, so the pins and counts do not change, while it lengthens the
+       ``PORT_RESET`` sequence by a CLK_D2 period and changes
+       ``ofa_sync_distribution`` and its reset tables as well as the egress.
+       The argument against a combinational path (0.1 ns left of half a
+       period under the 0.9 ns output budget) stands.
+     - by reading

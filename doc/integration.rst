@@ -576,12 +576,15 @@ are never reset.
        its input budget.
    * - 3
      - ``rst_n`` high after it has been low for at least 30 ns, and at least
-       16 CLK_CORE cycles after the last high cycle of ``div_sync``.
+       18 CLK_CORE cycles after the last high cycle of ``div_sync`` (16 for
+       releases 1.0.1 and 1.1.1).
 
 The 30 ns are three CLK_RING periods, set by the ring bridge (specification,
 section Resets). The order of steps 2 and 3 is the one that the four-state
 simulation needs, since a divider becomes known only at the first load after
-``div_sync``. In silicon it costs nothing and gives the chip's phase before
+``div_sync``, and from release 1.2 the egress's ``sent`` flag, which has no
+reset, clears one CLK_D2 period after that load. In silicon the dividers run
+from power-up, so the order costs nothing and gives the chip's phase before
 any traffic.
 
 .. list-table:: Release after rst_n rises (edges counted from the rise)

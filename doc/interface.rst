@@ -514,8 +514,8 @@ written with a value above 256 is stored as 256. Ring addresses are
 
 The counters are 32 bits and wrap. ``WORDS_READ`` counts every word that
 moved on the egress, the word that moves at the edge at which the egress takes
-a port reset included (release 1.2 and later; see ``PORT_RESET[p]`` set while
-``eg{p}_ready`` is high), ``WORDS_DROPPED`` counts words that found their ring holding
+a port reset included (release 1.2 and later; see ``PORT_RESET[p]`` or
+``rst_n`` while ``eg{p}_ready`` is high), ``WORDS_DROPPED`` counts words that found their ring holding
 ``TRIB_SIZE`` words, and a word already read into the prefetch queue no longer
 counts in ``TRIB_LEVEL``.
 
@@ -759,20 +759,28 @@ the fifth CORE edge, and its D2 and D4 logic 16 CORE cycles later. A
 order. The RING domain is last in reset at the third CLK_RING edge after
 ``rst_n`` rises.
 
-No port accepts a transfer while the logic behind it is in reset. The logic
-is in reset from the edge after the one that takes the reset up to the edge
-that takes the release. At the edge that takes the reset the flops still
-hold their state from before the reset, so a transfer there completes as at
-any other edge: a word offered on ``eg{p}_*`` moves and is counted, and the
-port's pins change only after that edge.
+No port accepts a transfer while the logic behind it is in reset. Each
+port's logic is in reset from the edge after the one that takes the reset up to
+the edge that takes the release, and the rule applies to each port on its own
+clock. A word sampled on ``in{p}_data`` at the CORE edge that takes the port's
+``rst_core`` is ignored, since the ingress clears its valid flag at that edge.
+The egress takes the divided reset at an ``eg_clk`` edge up to one CLK_D2
+period after the port's CORE logic took ``rst_core``. At that edge its flops
+still hold their state from before the reset, so a word offered on
+``eg{p}_*`` there moves as at any other edge and is counted, and the pins
+change only after that edge.
 
 The word at that edge is counted rather than withheld. Every output of the
 block leaves a flop, and the divided reset is a CORE register that can rise
 half a CLK_D2 period before the edge that takes it. To withhold the word,
 ``eg{p}_valid`` would have to fall combinationally from that register within
-the 0.1 ns that the 0.9 ns output budget leaves of half a period, or the egress
-would need a warning one CLK_D2 period ahead, which no reset source gives.
-Counting it takes one flop's reset away and changes no pin.
+the 0.1 ns that the 0.9 ns output budget leaves of half a period. A
+``PORT_RESET[p]`` write could instead lower ``eg{p}_valid`` one CLK_D2 period
+ahead of the divided reset, but the last word would then move one edge earlier
+and be counted in the same way, so the pins and the count would not change,
+while the reset sequence would grow by a CLK_D2 period. ``rst_n`` asserts
+asynchronously and gives no such warning. Counting the word takes one flop's
+reset away and changes no pin.
 
 .. list-table::
    :header-rows: 1

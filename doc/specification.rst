@@ -795,9 +795,13 @@ with it holds, so CLK_D4 can stop. ``div_sync`` may come while a port is in
 After power-up the divided clocks agree with one another at an arbitrary phase.
 ``div_sync`` must be pulsed once to give them the chip's phase. In a four-state
 simulation the phase counter and the dividers are unknown until the first
-``div_sync``, and the dividers become known at the first load after it, so the
-four-state simulation pulses ``div_sync`` at least 16 CORE cycles before
-``rst_n`` rises (the 12 quiet cycles and up to 4 more to phase 0).
+``div_sync``, and the dividers become known at the first load after it, at edge
+19 (the 12 quiet cycles, 4 more to phase 0 and the pipeline). The four-state
+simulation pulses ``div_sync`` at least 18 CORE cycles before ``rst_n`` rises,
+counted from edge 0, so that the egress's ``sent`` flag, which has no reset from
+release 1.2, clears one CLK_D2 period after that load and before the counters
+leave reset (releases 1.0.1 and 1.1.1 need 16). The outputs on the divided clocks
+are unknown until the load, which then comes after the rise.
 
 
 Resets
@@ -812,12 +816,15 @@ The synchronizer flops are the only ones with an asynchronous clear.
 Every other flop takes a synchronous reset, because ASAP7 has no scan flop with
 an asynchronous reset. Datapath flops whose content is qualified by a valid bit
 need no reset. From release 1.2 the egress's ``sent`` flag, which feeds
-``WORDS_READ``, takes no reset either: it records the handshake at the pins at
+``WORDS_READ``, takes no reset either. It records the handshake at the pins at
 every CLK_D2 edge, the edge that takes ``rst_div`` included, and is low from the
-second edge in reset because ``eg{p}_valid`` is. After ``rst_n`` falls it is
-low within seven CORE cycles, while the counters, held in reset by the global
-CORE reset, leave it only three CORE edges after ``rst_n`` rises, at least
-30 ns later.
+next edge, the first in reset, because ``eg{p}_valid`` falls at the edge that
+takes the reset. Once the top's CLK_D2 runs, ``sent`` is low within seven CORE
+cycles after ``rst_n`` falls (from the sixth CORE edge at the latest), while the
+counters, held in reset by the global CORE reset, leave it only three CORE edges
+after ``rst_n`` rises, at least 30 ns later. Before the first load of the top's
+divider it is unknown, which sets the lead of ``div_sync`` in a four-state
+simulation (section Dividers).
 
 For each port ``p`` the top sends two active-high CORE-synchronous resets.
 ``rst_core`` is the global CORE reset OR ``PORT_RESET[p]`` and resets the
