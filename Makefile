@@ -391,19 +391,31 @@ include flow/eco/eco.mk
 
 # hand-off to chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, the
 # stand-alone constraints and the pin order of each level, gathered in one folder per level. The
-# views are release 1.1's, with the partition of the functional ECO; the ECO keeps the ports, pins,
-# constraints and the top's own layout, so those files are the released ones
+# views are release 1.2's: the partition of release 1.1.1 and the top of release 1.2. Both ECOs keep
+# the ports, pins and constraints, so those files are the released ones
 HANDOFF := $(BUILD)/handoff
-handoff: final-ofa_port views final-ofa_top views-ofa_top handoff-constraints pin-orders check-constraints \
-	  final-ofa_port_eco views-ofa_port_eco final-ofa_top_eco
+handoff: handoff-constraints pin-orders check-constraints final-ofa_port_eco views-ofa_port_eco final-ofa_top_1_2
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ofa_port $(HANDOFF)/ofa_top
 	cp $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_VIEWS)/ofa_port.lef $(ECO_VIEWS)/ofa_port_*.lib \
 	  $(ECO_VIEWS)/ofa_port_*.spef $(BUILD)/ofa_port/handoff/ofa_port_*.sdc $(BUILD)/ofa_port/handoff/ofa_port_pins.txt \
 	  $(HANDOFF)/ofa_port/
-	cp $(TOP_ECO_FINAL).gds $(TOP_FINAL).v $(TOP_ECO_VIEWS)/ofa_top.lef $(TOP_ECO_VIEWS)/ofa_top_*.lib \
-	  $(TOP_ECO_VIEWS)/ofa_top_*.spef $(BUILD)/ofa_top/handoff/ofa_top_*.sdc $(BUILD)/ofa_top/handoff/ofa_top_pins.txt \
+	cp $(TOP12_FINAL).gds $(TOP12_FINAL).v $(TOP12_VIEWS)/ofa_top.lef $(TOP12_VIEWS)/ofa_top_*.lib \
+	  $(TOP12_VIEWS)/ofa_top_*.spef $(BUILD)/ofa_top/handoff/ofa_top_*.sdc $(BUILD)/ofa_top/handoff/ofa_top_pins.txt \
 	  $(HANDOFF)/ofa_top/
 .PHONY: handoff
+
+# the hand-off of release 1.1.1: its partition under release 1.0.1's top
+HANDOFF_1_1_1 := $(BUILD)/handoff_1_1_1
+handoff-1.1.1: final-ofa_port views final-ofa_top views-ofa_top handoff-constraints pin-orders check-constraints \
+	  final-ofa_port_eco views-ofa_port_eco final-ofa_top_eco
+	rm -rf $(HANDOFF_1_1_1) && mkdir -p $(HANDOFF_1_1_1)/ofa_port $(HANDOFF_1_1_1)/ofa_top
+	cp $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_VIEWS)/ofa_port.lef $(ECO_VIEWS)/ofa_port_*.lib \
+	  $(ECO_VIEWS)/ofa_port_*.spef $(BUILD)/ofa_port/handoff/ofa_port_*.sdc $(BUILD)/ofa_port/handoff/ofa_port_pins.txt \
+	  $(HANDOFF_1_1_1)/ofa_port/
+	cp $(TOP_ECO_FINAL).gds $(TOP_FINAL).v $(TOP_ECO_VIEWS)/ofa_top.lef $(TOP_ECO_VIEWS)/ofa_top_*.lib \
+	  $(TOP_ECO_VIEWS)/ofa_top_*.spef $(BUILD)/ofa_top/handoff/ofa_top_*.sdc $(BUILD)/ofa_top/handoff/ofa_top_pins.txt \
+	  $(HANDOFF_1_1_1)/ofa_top/
+.PHONY: handoff-1.1.1
 
 # flat timing and clock insertion across the levels, on the routed netlists and parasitics of both,
 # one corner a session
@@ -501,25 +513,48 @@ free-space:
 	[ "$$free" -ge $(SIGNOFF_FREE_GB) ]
 .PHONY: free-space
 
-# every level from the RTL to GDS, the sign-off command on each, then the project's own checks;
-# each step runs, and the target fails if any of them failed
+# release 1.2 from the RTL to GDS, both ECOs included, the sign-off command on each of its levels,
+# then the project's own checks; each step runs, and the target fails if any of them failed
 signoff: free-space
 	$(MAKE) signoff-levels
 .PHONY: signoff
 
-signoff-levels: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/ofa_port_eco.frozen.toml
+RELEASE_1_2_CHECKS := tests-1.2 rtl-order-1.2 port-reset-1.2 crossings-1.2 scan-ofa_port_eco scan-ofa_top_1_2 \
+	check-ofa_port check-ofa_top check-vt-1.2 flat-timing-1.2 flat-clocks-1.2 partition-clocks-eco models-check-1.2
+
+signoff-levels: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/ofa_port_eco.frozen.toml \
+	  signoff/ofa_top_1_2.frozen.toml
 	status=0; \
-	signoff run signoff/ofa_port.toml --out $(SIGNOFF_OUT)/ofa_port || status=1; \
-	signoff run signoff/ofa_top.toml --out $(SIGNOFF_OUT)/ofa_top || status=1; \
 	signoff run signoff/ofa_port_eco.toml --out $(SIGNOFF_OUT)/ofa_port_eco || status=1; \
-	signoff run signoff/ofa_top_eco.toml --out $(SIGNOFF_OUT)/ofa_top_eco || status=1; \
-	for target in tests port-reset scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing flat-clocks partition-clocks models-check \
-	  tests-eco port-reset-eco crossings scan-ofa_port_eco scan-ofa_top_eco check-vt-eco check-top-unchanged flat-timing-eco flat-clocks-eco partition-clocks-eco \
-	  models-check-eco; do \
+	signoff run signoff/ofa_top_1_2.toml --out $(SIGNOFF_OUT)/ofa_top_1_2 || status=1; \
+	for target in $(RELEASE_1_2_CHECKS); do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
 .PHONY: signoff-levels
+
+# releases 1.0.1 and 1.1.1, each with its listed miss (signoff/pending)
+signoff-1.0.1: free-space handoff-1.1.1 sources-ofa_port signoff/ofa_top.sources.toml
+	status=0; \
+	signoff run signoff/ofa_port.toml --out $(SIGNOFF_OUT)/ofa_port || status=1; \
+	signoff run signoff/ofa_top.toml --out $(SIGNOFF_OUT)/ofa_top || status=1; \
+	for target in tests port-reset scan-ofa_port scan-ofa_top check-ofa_port check-ofa_top check-vt flat-timing \
+	  flat-clocks partition-clocks models-check; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+.PHONY: signoff-1.0.1
+
+signoff-1.1.1: free-space handoff-1.1.1 sources-ofa_port signoff/ofa_top.sources.toml signoff/ofa_port_eco.frozen.toml
+	status=0; \
+	signoff run signoff/ofa_port_eco.toml --out $(SIGNOFF_OUT)/ofa_port_eco || status=1; \
+	signoff run signoff/ofa_top_eco.toml --out $(SIGNOFF_OUT)/ofa_top_eco || status=1; \
+	for target in tests-eco port-reset-eco crossings scan-ofa_port_eco scan-ofa_top_eco check-ofa_port check-ofa_top \
+	  check-vt-eco check-top-unchanged flat-timing-eco flat-clocks-eco partition-clocks-eco models-check-eco; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+.PHONY: signoff-1.1.1
 
 # the README's layout pictures, reduced from the final pictures of both levels
 images: $(PORT_FINAL).png $(TOP_FINAL).png
@@ -528,3 +563,4 @@ images: $(PORT_FINAL).png $(TOP_FINAL).png
 .PHONY: images
 
 include tests/models/models.mk
+include tests/release_1_2.mk

@@ -90,3 +90,13 @@ lef = "build/ofa_port_eco/views/ofa_port.lef"
 gds = "build/ofa_port_eco/final/ofa_port.gds"
 lib = { slow = "build/ofa_port_eco/views/ofa_port_SS.lib", typical = "build/ofa_port_eco/views/ofa_port_TT.lib", fast = "build/ofa_port_eco/views/ofa_port_FF.lib" }
 report = "build/signoff/ofa_port_eco/report.json"
+
+# Faults
+
+# the layouts and views are held as built, so that the copy times them and rebuilds nothing
+[[fault]]
+name = "slow_clock_leaf_flat"
+build = "tclsh tests/faults/slow_clock_leaf.tcl build/ofa_port_eco/views"
+command = "make BUILD=build -o build/ofa_top_1_2/final/ofa_top.odb -o build/ofa_top_1_2/final/ofa_top_SS.spef -o build/ofa_top_1_2/final/ofa_top_FF.spef -o build/ofa_port_eco/views/ofa_port.lef -o build/ofa_port_eco/views/ofa_port_SS.lib -o build/ofa_port_eco/views/ofa_port_TT.lib -o build/ofa_port_eco/views/ofa_port_FF.lib flat-clocks-1.2"
+says = "ps over 80 ps"
+needs = ["build/ofa_port_eco/final/ofa_port.v", "build/ofa_port_eco/views/ofa_port_SS.spef", "build/ofa_port_eco/views/ofa_port_FF.spef", "build/ofa_top_1_2/final/ofa_top.v", "build/ofa_top_1_2/final/ofa_top_SS.spef", "build/ofa_top_1_2/final/ofa_top_FF.spef"]

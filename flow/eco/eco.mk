@@ -459,8 +459,10 @@ FLAT_1_2 = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_LEFS='$(LEFS)' FLAT_LIBS
 	FLAT_PARTITION_SPEF='SS $(ECO_VIEWS)/ofa_port_SS.spef FF $(ECO_VIEWS)/ofa_port_FF.spef' \
 	$(PLACE_ROUTE) -threads $(THREADS) -exit
 
+$(ECO_VIEWS)/ofa_port_%.spef: $(ECO_VIEWS)/ofa_port_%.lib ;
+
 $(BUILD)/flat_1_2/%.txt: $(TOP12_FINAL).odb $(TOP12_FINAL)_SS.spef $(TOP12_FINAL)_FF.spef $(ECO_VIEW_FILES) \
-	  tests/flat/read_flat.tcl tests/flat/flat.sdc tests/flat/%.tcl
+	  $(ECO_VIEWS)/ofa_port_SS.spef $(ECO_VIEWS)/ofa_port_FF.spef tests/flat/read_flat.tcl tests/flat/flat.sdc tests/flat/%.tcl
 	mkdir -p $(@D)
 	rm -f $@ $@.new
 	for corner in SS FF; do \

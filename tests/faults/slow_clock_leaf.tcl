@@ -4,9 +4,10 @@
 
 set net clknet_leaf_2_clk_core
 set added 20000.0
+set views [expr {$argc ? [lindex $argv 0] : "build/ofa_port/views"}]
 
 foreach corner {SS FF} {
-  set path build/ofa_port/views/ofa_port_$corner.spef
+  set path $views/ofa_port_$corner.spef
   set in [open $path]
   set out [open $path.new w]
   set index ""
