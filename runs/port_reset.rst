@@ -237,3 +237,37 @@ but were not run. Both resets together, a reset during a ``div_sync`` stretch, a
 words dropped, other ``N_TRIB`` values and netlist or SDF-annotated simulation were not run. The release of
 the reset was seen at the pins, but no traffic was restarted after it, since ``PORT_RESET`` clears
 ``SLOT_TABLE`` and the run did not configure it again.
+
+Release 1.2
+-----------
+
+Release 1.2 takes the reset off ``sent`` (``eco/egress.patch``), so that ``sent`` records the word that
+moves at the taking edge. ``make port-reset-1.2`` runs the same 24 cases on the sources of release 1.2,
+after ``port-reset-proof``, whose four bad inputs failed with the same lines as above. All 24 runs pass,
+with the same taking edges and the same words moved as in the table of the results, and check 2 holds in
+the seven runs that fail on releases 1.0.1 and 1.1.1::
+
+   summary: source port_reset, phase on, ready high, order silicon: extra move at the reset edge yes, checks failed: none
+   summary: source port_reset, phase between, ready late, order silicon: extra move at the reset edge yes, checks failed: none
+   summary: source rst_n, phase between, ready low, order silicon: extra move at the reset edge no, checks failed: none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Runs
+     - Releases 1.0.1 and 1.1.1
+     - Release 1.2
+   * - ``PORT_RESET``, ready high, both phases and orders (4 runs)
+     - check 2 fails in all 4
+     - pass
+   * - ``PORT_RESET``, ready late (4 runs)
+     - check 2 fails in 3
+     - pass
+   * - ``PORT_RESET``, ready low, and every ``rst_n`` run (16 runs)
+     - pass
+     - pass
+
+The run took 2 minutes 7 seconds. The bench of release 1.2 carries the same check at every port with the
+other ports in traffic (design review R40), and the port reset test is part of ``make signoff`` and
+``make ci`` for release 1.2. The cases listed under Not run stay unrun in this test.
