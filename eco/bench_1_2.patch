@@ -184,3 +184,121 @@
      // rst_n alone. The ingress of a partition leaves reset at the fifth CORE edge after rst_n
      // rises (two synchronizer flops, the global reset flop and the port reset flop). A decoy FAS
      // sampled at the fourth edge must be ignored and frame 0, which starts in the word sampled at
+@@ -656,6 +791,75 @@
+     end
+   endtask
+ 
++  // test_mode with scan_en low bypasses every divider, so eg_clk and each oh{p}_clk must carry
++  // clk_core, sampled a quarter period into each half cycle, and return to their old phase once it
++  // falls. test_mode rises at a CLK_D4 rise and falls in the low half of the cycle before one, where
++  // every divided clock is low, so that no clock glitches. The divided logic runs at the CORE rate
++  // meanwhile, so the monitors of clocks_known stay off to the end of the run
++  task automatic check_test_mode(int periods = 4);
++    int cycles;
++    int samples;
++    int misses [PORTS + 1];
++    int after [PORTS + 1];
++    logic level;
++    logic expected;
++
++    for (int p = 0; p < PORTS; p++)
++      feed[p] = 0;
++    repeat (8) @(posedge clk_core);
++    @(posedge oh_clk[0]);
++    clocks_known = 0;
++    bypass_window = 1;
++    test_mode <= 1'b1;
++
++    cycles = 4 * periods;
++    samples = 0;
++    for (int k = 0; k < cycles; k++)
++      for (int half = 0; half < 2; half++) begin
++        #(period_ns / 4.0);
++        if (k < cycles - 1 || half == 0) begin
++          samples++;
++          for (int c = 0; c <= PORTS; c++) begin
++            level = c == PORTS ? eg_clk : oh_clk[c];
++            if (level !== (half == 0))
++              misses[c]++;
++          end
++        end
++        if (half == 1)
++          @(posedge clk_core);
++        else begin
++          @(negedge clk_core);
++          if (k == cycles - 1)
++            test_mode <= 1'b0;
++        end
++      end
++
++    // divided again: CLK_D2 high in every other cycle, CLK_D4 in two of four
++    for (int k = 0; k < 8; k++) begin
++      #(period_ns / 4.0);
++      bypass_window = 0;
++      for (int c = 0; c <= PORTS; c++) begin
++        level = c == PORTS ? eg_clk : oh_clk[c];
++        expected = c == PORTS ? k % 2 == 0 : k % 4 < 2;
++        if (level !== expected)
++          after[c]++;
++      end
++      @(posedge clk_core);
++    end
++
++    for (int c = 0; c <= PORTS; c++) begin
++      string name;
++      name = c == PORTS ? "eg_clk" : $sformatf("oh%0d_clk", c);
++      if (misses[c] > 0)
++        fail($sformatf("test_mode: %s differs from clk_core at %0d of %0d half cycles", name, misses[c], samples));
++      if (after[c] > 0)
++        fail($sformatf("test_mode: %s is off its divided phase at %0d of 8 CORE cycles after the fall", name,
++                       after[c]));
++    end
++    $display("test_mode for %0d CORE cycles: eg_clk and oh0_clk to oh3_clk checked against clk_core at %0d half cycles",
++             cycles, samples);
++  endtask
++
+   // resets at their minimum length, alone and together, at every phase of the ring transfer
+ 
+   task automatic run_reset_min();
+@@ -707,6 +911,9 @@
+       if (oh_blocks[p] == 0)
+         fail($sformatf("port %0d: no overhead block after the resets", p));
+     end
++
++    // last, since test mode leaves the divided logic in no known state
++    check_test_mode();
+   endtask
+ 
+   // div_sync mid-traffic at all four CLK_D4 phases
+--- a/tb/ofa_top_tb.sv
++++ b/tb/ofa_top_tb.sv
+@@ -720,6 +720,29 @@
+     oh_clk_last = oh_level;
+   end
+ 
++  // eg_clk and the egress outputs move only at rising CORE edges. The monitor above samples at the
++  // falling edges and cannot see a divider that runs on them. eg_clk carries clk_core in test mode,
++  // so its check rests while a run holds bypass_window. Each check reports its first four misses
++  bit bypass_window;
++  int eg_clk_misses;
++  int egress_misses;
++
++  always @(eg_clk)
++    if (core_cycle > 0 && !bypass_window && clk_core !== 1'b1) begin
++      eg_clk_misses++;
++      if (eg_clk_misses <= 4)
++        fail($sformatf("eg_clk went to %b while clk_core is %b", eg_clk, clk_core));
++    end
++
++  for (genvar p = 0; p < PORTS; p++) begin : g_egress_edge
++    always @(eg_valid[p], eg_trib[p], eg_data[p])
++      if (core_cycle > 0 && (clk_core !== 1'b1 || eg_clk !== 1'b1)) begin
++        egress_misses++;
++        if (egress_misses <= 4)
++          fail($sformatf("eg%0d outputs changed while clk_core is %b and eg_clk is %b", p, clk_core, eg_clk));
++      end
++  end
++
+   task automatic pulse_div_sync(int cycles = 1);
+     @(posedge clk_core);
+     div_sync <= 1'b1;
