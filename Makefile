@@ -459,19 +459,20 @@ partition-clocks:
 all: final-ofa_port views place-ofa_top
 .PHONY: all
 
-# CI: the sign-off command's first checks on both levels and on release 1.1's patched partition, the
-# bench of release 1.1 in silicon's order and the traffic runs of release 1.0.1 in that order, the
-# partition through placement with its equivalence, the early constraint check on every level, and
-# the floorplan and scan targets
+# CI: the sign-off command's first checks on both levels, on release 1.1's patched partition and on
+# release 1.2's top with its mutants, the bench of release 1.2 in silicon's order and its port reset
+# test, the partition through placement with its equivalence, the early constraint check on every
+# level, and the floorplan and scan targets
 SIGNOFF_OUT := $(BUILD)/signoff
-ORDER_CI_RUNS := workload framing multiframe div_sync
 ci:
 	signoff run signoff/ofa_port.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ofa_port.ci
-	signoff run signoff/ofa_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ofa_top.ci
+	signoff run signoff/ofa_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ofa_top.ci
 	$(MAKE) eco-sources
 	signoff run signoff/ofa_port_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ofa_port_eco.ci
-	$(MAKE) silicon-order-eco
-	$(MAKE) -C tests silicon-order ORDER_RUNS='$(ORDER_CI_RUNS)'
+	$(MAKE) sources-1.2
+	signoff run signoff/ofa_top_1_2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ofa_top_1_2.ci
+	$(MAKE) silicon-order-1.2
+	$(MAKE) port-reset-1.2
 	$(MAKE) place-ofa_port
 	$(MAKE) equivalence-ofa_port
 	signoff run signoff/ofa_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ofa_port.early
