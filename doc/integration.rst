@@ -127,16 +127,63 @@ DEF byte for byte and its GDS in every cell but the partition to release
 1.0.1's (run record Release 1.1.1).
 
 At a port reset with ``eg{p}_ready`` high, one word can move on the egress that
-``WORDS_READ`` does not count (design review R39, open in every release).
-Holding ``eg{p}_ready`` low across ``PORT_RESET`` avoids it.
+``WORDS_READ`` does not count (design review R39). Releases 1.0.1 and 1.1.1
+carry this miss, and release 1.2 removes it. With those releases, holding
+``eg{p}_ready`` low across ``PORT_RESET`` keeps the count exact, and the held
+word is then lost.
+
+
+Release 1.2
+-----------
+
+Release 1.2 changes the top by a functional ECO on its routed layout, over the
+partition of release 1.1.1. The egress's ``sent`` flag, which feeds
+``WORDS_READ``, takes no reset, so the word that moves on ``eg{p}_*`` at the
+``eg_clk`` edge that takes a port reset is counted (interface specification,
+sections Egress, Registers and Resets). ``eg{p}_ready`` may then be in any
+state at ``PORT_RESET`` or ``rst_n``. The analyzer takes at most one word at
+the edge that takes the reset, and ``eg{p}_valid`` is low from the next edge
+until the release. After ``PORT_RESET[p]``, ``WORDS_READ`` of the port equals
+the words that moved at its pins. After ``rst_n`` the counters start from 0.
+
+A four-state simulation of the chip must pulse ``div_sync`` at least 18
+CLK_CORE cycles before ``rst_n`` rises (step 3 of section `Reset, DIV_SYNC and
+test mode`_). Silicon is not affected, since its dividers run from power-up.
+
+The ECO adds 8 cells for the four new cones and 1 hold buffer, removes 5
+gates, and moves or resizes no released cell. It keeps the top's ports, pins,
+pin order, outline, clock tree, placement and the grid on V7 to M9, as the
+frozen table of its sign-off configuration holds against release 1.0.1's top
+(run record Release 1.2). ``make handoff`` gathers the views of release 1.2.
+
+.. list-table:: Hand-off files of release 1.2 against release 1.1.1
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Release 1.2
+   * - ``ofa_top.gds``, ``ofa_top.v``
+     - Changed by the ECO.
+   * - ``ofa_top_<corner>.lib``, ``ofa_top_<corner>.spef``
+     - Written again from the changed layout.
+   * - ``ofa_top.lef``, ``ofa_top_pins.txt``, ``ofa_top_<mode>.sdc``
+     - Unchanged. The LEF written from the changed layout is identical to
+       release 1.1.1's.
+   * - Every file of ``ofa_port``
+     - Release 1.1.1's.
+
+Release 1.2 replaces releases 1.0.1 and 1.1.1 for new integrations. Its
+sign-off figures are in the README and in run record Release 1.2.
 
 
 Hand-off files
 --------------
 
-``make handoff`` builds both levels from the RTL to GDS, writes their views,
-stand-alone constraints and pin orders, checks the constraints, and then
-gathers one folder per level in ``build/handoff/``. Each folder holds the same
+``make handoff`` builds both levels from the RTL to GDS, applies the ECOs of
+releases 1.1.1 and 1.2, writes their views, stand-alone constraints and pin
+orders, checks the constraints, and then gathers one folder per level of
+release 1.2 in ``build/handoff/``. ``make handoff-1.1.1`` gathers those of
+release 1.1.1 in ``build/handoff_1_1_1/``. Each folder holds the same
 kinds of file, named after its level.
 
 .. list-table:: Files of build/handoff/<level>/

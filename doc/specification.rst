@@ -1568,7 +1568,11 @@ A partition chain passes the top through wires and buffers only, so chain
 ``k`` of ``u_port{p}`` is the top's chain ``4p+k`` with the same length. From
 release 1.1.1 on, the ECO of release 1.1 stitches the four flops that it adds
 into partition chains 2 and 3 (section `Release 1.1 change`_), so that the
-partition's chains differ by up to two flops.
+partition's chains differ by up to two flops. The scan test holds the longest
+chain of a level against its shortest: the partition's four chains and the
+four chains through each copy within two flops, and the top's six CORE chains
+within one. The change of release 1.2 adds no register, so its chains are
+those of release 1.1.1.
 
 .. list-table:: Scan chain lengths in flops
    :header-rows: 1
@@ -1576,7 +1580,7 @@ partition's chains differ by up to two flops.
 
    * - Chain
      - Releases 1.0.1 and 1.1
-     - Release 1.1.1
+     - Releases 1.1.1 and 1.2
    * - Partition chain 0 (top chains 0, 4, 8, 12)
      - 1,299
      - 1,299

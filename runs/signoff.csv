@@ -42,6 +42,21 @@ ofa_top,setup_slack_ns,0.057475
 ofa_top,synth_cells,36344
 ofa_top,timed_endpoints,57836
 ofa_top,wire_length_um,997457
+ofa_top_1_2,bench_egress_words_per_kcycle,1000
+ofa_top_1_2,cell_area_um2,9380.9
+ofa_top_1_2,core_area_um2,118889
+ofa_top_1_2,die_area_um2,120400
+ofa_top_1_2,excepted_endpoints,616
+ofa_top_1_2,exceptions,18
+ofa_top_1_2,hold_slack_ns,0.006086
+ofa_top_1_2,max_delays_ns,1
+ofa_top_1_2,multicycles,7
+ofa_top_1_2,period_ns,1
+ofa_top_1_2,power_mw,55.2857
+ofa_top_1_2,setup_slack_ns,0.057475
+ofa_top_1_2,synth_cells,36361
+ofa_top_1_2,timed_endpoints,57836
+ofa_top_1_2,wire_length_um,997484
 ofa_top_eco,bench_egress_words_per_kcycle,1000
 ofa_top_eco,cell_area_um2,9380.76
 ofa_top_eco,core_area_um2,118889
