@@ -96,7 +96,7 @@ FLOORPLAN_HOOKS_$(1) = flow/common.mk flow/$(1)/config.mk flow/$(1)/outline.tcl 
 	flow/$(1)/pins.tcl flow/check_macros.tcl flow/$(1)/pdn.tcl flow/check_supplies.tcl $$(MACROS_$(1))
 PLACE_HOOKS_$(1) = flow/common.mk flow/$(1)/config.mk flow/clock_root.tcl flow/scan_stitch.tcl flow/after_global_place.tcl flow/after_detail_place.tcl
 
-$(BUILD)/$(1)/stamps/floorplan.sum: $(BUILD)/$(1)/synth/netlist.v FORCE
+$(BUILD)/$(1)/stamps/floorplan.sum: $(BUILD)/$(1)/synth/netlist.v $$(VIEWS_$(1)) FORCE
 	$$(call stamp,$(BUILD)/$(1)/synth/netlist.v constraints/$(1)/func.sdc $$(FLOORPLAN_HOOKS_$(1)) $$(VIEWS_$(1)),$$(DONT_USE))
 
 $$(RESULTS_$(1))/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sum
