@@ -52,7 +52,7 @@ ofa_top_1_2,hold_slack_ns,0.006086
 ofa_top_1_2,max_delays_ns,1
 ofa_top_1_2,multicycles,7
 ofa_top_1_2,period_ns,1
-ofa_top_1_2,power_mw,55.2857
+ofa_top_1_2,power_mw,91.0923
 ofa_top_1_2,setup_slack_ns,0.057475
 ofa_top_1_2,synth_cells,36361
 ofa_top_1_2,timed_endpoints,57836
