@@ -48,3 +48,7 @@ record beside this table.
    "release_1_1_1", "ofa_top", "released top over it, no frozen table, whole sign-off in record mode, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
    "release_1_1_1", "ofa_port", "ECO with scanned flops, make signoff from an empty build, SIGNOFF PASS, release run PASS", "+93.8", "0", "+10.5", "0", "0", "4182"
    "release_1_1_1", "ofa_top", "released top over it, make signoff from an empty build, SIGNOFF PASS, release run PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_2", "ofa_top", "ECO of the top, first layout, sign-off partial (port buffers failed)", "+57.5", "0", "+6.1", "", "0", ""
+   "release_1_2", "ofa_top", "ECO of the top, whole sign-off in record mode, SIGNOFF FAIL (levels, partition rebuilt after its run)", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_2", "ofa_port", "release 1.1.1's partition, make signoff from an empty build, SIGNOFF PASS, release run PASS", "+93.8", "0", "+10.5", "0", "0", "4182"
+   "release_1_2", "ofa_top", "ECO of the top, make signoff from an empty build, SIGNOFF FAIL (record: the recorded power came from stale activity)", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"

@@ -19,8 +19,7 @@ silicon-order-1.2: $(R12_SOURCES)/applied
 	$(MAKE) -C tests silicon-order $(R12_ORDER) BUILD=$(R12_TESTS)
 .PHONY: silicon-order-1.2
 
-# the same runs in the RTL's order, which stand in for the sign-off bench until release 1.2 has a
-# configuration of its own
+# the same runs in the RTL's order, with the checks of the silicon-order bench
 rtl-order-1.2: $(R12_SOURCES)/applied
 	$(MAKE) -C tests silicon-order-bench $(R12_ORDER) CLOCK_MODEL=none BUILD=$(R12_TESTS)/rtl_order
 .PHONY: rtl-order-1.2
