@@ -52,3 +52,5 @@ record beside this table.
    "release_1_2", "ofa_top", "ECO of the top, whole sign-off in record mode, SIGNOFF FAIL (levels, partition rebuilt after its run)", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
    "release_1_2", "ofa_port", "release 1.1.1's partition, make signoff from an empty build, SIGNOFF PASS, release run PASS", "+93.8", "0", "+10.5", "0", "0", "4182"
    "release_1_2", "ofa_top", "ECO of the top, make signoff from an empty build, SIGNOFF FAIL (record: the recorded power came from stale activity)", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_2", "ofa_top", "ECO of the top, release run on the clean build of a202db3, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_2", "ofa_top", "ECO of the top, make signoff from an empty build at 44838b8, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
