@@ -388,21 +388,38 @@ views-ofa_top: $(TOP_VIEWS)/ofa_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/o
 
 include flow/handoff.mk
 include flow/eco/eco.mk
+include flow/eco/spares.mk
 
-# hand-off to chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, the
-# stand-alone constraints and the pin order of each level, gathered in one folder per level. The
-# views are release 1.2's: the partition of release 1.1.1 and the top of release 1.2. Both ECOs keep
-# the ports, pins and constraints, so those files are the released ones
+# hand-off to chip integration: GDS, LEF, Liberty per corner in the functional and the scan shift
+# mode, netlist, SPEF per corner, the stand-alone constraints, the pin order and the spare list of each
+# level, gathered in one folder per level. The views are release 1.3's. Its stages keep the ports,
+# pins and constraints, so those files are the released ones
 HANDOFF := $(BUILD)/handoff
-handoff: handoff-constraints pin-orders check-constraints final-ofa_port_eco views-ofa_port_eco final-ofa_top_1_2
+handoff: handoff-constraints pin-orders check-constraints final-ofa_port_1_3 final-ofa_top_1_3 views-shift-1.3 \
+	  runs/ofa_port_1_3_spares.csv runs/ofa_top_1_3_spares.csv
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ofa_port $(HANDOFF)/ofa_top
+	cp $(PORT13_FINAL).gds $(PORT13_FINAL).v $(PORT13_VIEWS)/ofa_port.lef $(PORT13_VIEWS)/ofa_port_*.lib \
+	  $(PORT13_VIEWS)/ofa_port_SS.spef $(PORT13_VIEWS)/ofa_port_TT.spef $(PORT13_VIEWS)/ofa_port_FF.spef \
+	  $(BUILD)/ofa_port/handoff/ofa_port_*.sdc $(BUILD)/ofa_port/handoff/ofa_port_pins.txt runs/ofa_port_1_3_spares.csv \
+	  $(HANDOFF)/ofa_port/
+	cp $(TOP13_FINAL).gds $(TOP13_FINAL).v $(TOP13_VIEWS)/ofa_top.lef $(TOP13_VIEWS)/ofa_top_*.lib \
+	  $(TOP13_VIEWS)/ofa_top_SS.spef $(TOP13_VIEWS)/ofa_top_TT.spef $(TOP13_VIEWS)/ofa_top_FF.spef \
+	  $(BUILD)/ofa_top/handoff/ofa_top_*.sdc $(BUILD)/ofa_top/handoff/ofa_top_pins.txt runs/ofa_top_1_3_spares.csv \
+	  $(HANDOFF)/ofa_top/
+	ls $(HANDOFF)/ofa_port $(HANDOFF)/ofa_top
+.PHONY: handoff
+
+# the hand-off of release 1.2: the partition of release 1.1.1 under release 1.2's top
+HANDOFF_1_2 := $(BUILD)/handoff_1_2
+handoff-1.2: handoff-constraints pin-orders check-constraints final-ofa_port_eco views-ofa_port_eco final-ofa_top_1_2
+	rm -rf $(HANDOFF_1_2) && mkdir -p $(HANDOFF_1_2)/ofa_port $(HANDOFF_1_2)/ofa_top
 	cp $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_VIEWS)/ofa_port.lef $(ECO_VIEWS)/ofa_port_*.lib \
 	  $(ECO_VIEWS)/ofa_port_*.spef $(BUILD)/ofa_port/handoff/ofa_port_*.sdc $(BUILD)/ofa_port/handoff/ofa_port_pins.txt \
-	  $(HANDOFF)/ofa_port/
+	  $(HANDOFF_1_2)/ofa_port/
 	cp $(TOP12_FINAL).gds $(TOP12_FINAL).v $(TOP12_VIEWS)/ofa_top.lef $(TOP12_VIEWS)/ofa_top_*.lib \
 	  $(TOP12_VIEWS)/ofa_top_*.spef $(BUILD)/ofa_top/handoff/ofa_top_*.sdc $(BUILD)/ofa_top/handoff/ofa_top_pins.txt \
-	  $(HANDOFF)/ofa_top/
-.PHONY: handoff
+	  $(HANDOFF_1_2)/ofa_top/
+.PHONY: handoff-1.2
 
 # the hand-off of release 1.1.1: its partition under release 1.0.1's top
 HANDOFF_1_1_1 := $(BUILD)/handoff_1_1_1
@@ -460,7 +477,7 @@ all: final-ofa_port views place-ofa_top
 .PHONY: all
 
 # CI: the sign-off command's first checks on both levels, on release 1.1's patched partition and on
-# release 1.2's top with its mutants, the bench of release 1.2 in silicon's order and its port reset
+# release 1.3's top with its mutants, the bench of release 1.3 in silicon's order and its port reset
 # test, the partition through placement with its equivalence, the early constraint check on every
 # level, and the floorplan and scan targets
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -469,10 +486,10 @@ ci:
 	signoff run signoff/ofa_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ofa_top.ci
 	$(MAKE) eco-sources
 	signoff run signoff/ofa_port_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ofa_port_eco.ci
-	$(MAKE) sources-1.2
-	signoff run signoff/ofa_top_1_2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ofa_top_1_2.ci
-	$(MAKE) silicon-order-1.2
-	$(MAKE) port-reset-1.2
+	$(MAKE) sources-1.3
+	signoff run signoff/ofa_top_1_3.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ofa_top_1_3.ci
+	$(MAKE) silicon-order-1.3
+	$(MAKE) port-reset-1.3
 	$(MAKE) place-ofa_port
 	$(MAKE) equivalence-ofa_port
 	signoff run signoff/ofa_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ofa_port.early
@@ -514,16 +531,32 @@ free-space:
 	[ "$$free" -ge $(SIGNOFF_FREE_GB) ]
 .PHONY: free-space
 
-# release 1.2 from the RTL to GDS, both ECOs included, the sign-off command on each of its levels,
-# then the project's own checks; each step runs, and the target fails if any of them failed
+# release 1.3 from the RTL to GDS, every ECO and spare stage included, the sign-off command on each of
+# its levels, then the project's own checks; each step runs, and the target fails if any of them failed
 signoff: free-space
 	$(MAKE) signoff-levels
 .PHONY: signoff
 
+RELEASE_1_3_CHECKS := tests-1.3 rtl-order-1.3 port-reset-1.3 crossings-1.3 scan-ofa_port_1_3 scan-ofa_top_1_3 \
+	check-ofa_port check-ofa_top check-spares-1.3 check-spares-proof check-vt-1.3 flat-timing-1.3 flat-clocks-1.3 \
+	partition-clocks-1.3 models-check-1.3
+
+signoff-levels: handoff sources-ofa_port sources-1.3 signoff/ofa_top.sources.toml signoff/ofa_port_1_3.frozen.toml \
+	  signoff/ofa_top_1_3.frozen.toml
+	status=0; \
+	signoff run signoff/ofa_port_1_3.toml --out $(SIGNOFF_OUT)/ofa_port_1_3 || status=1; \
+	signoff run signoff/ofa_top_1_3.toml --out $(SIGNOFF_OUT)/ofa_top_1_3 || status=1; \
+	for target in $(RELEASE_1_3_CHECKS); do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+.PHONY: signoff-levels
+
+# release 1.2, with its own verdicts
 RELEASE_1_2_CHECKS := tests-1.2 rtl-order-1.2 port-reset-1.2 crossings-1.2 scan-ofa_port_eco scan-ofa_top_1_2 \
 	check-ofa_port check-ofa_top check-vt-1.2 flat-timing-1.2 flat-clocks-1.2 partition-clocks-eco models-check-1.2
 
-signoff-levels: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/ofa_port_eco.frozen.toml \
+signoff-1.2: free-space handoff-1.2 sources-ofa_port sources-1.2 signoff/ofa_top.sources.toml signoff/ofa_port_eco.frozen.toml \
 	  signoff/ofa_top_1_2.frozen.toml
 	status=0; \
 	signoff run signoff/ofa_port_eco.toml --out $(SIGNOFF_OUT)/ofa_port_eco || status=1; \
@@ -532,7 +565,7 @@ signoff-levels: handoff sources-ofa_port signoff/ofa_top.sources.toml signoff/of
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff-levels
+.PHONY: signoff-1.2
 
 # releases 1.0.1 and 1.1.1, each with its listed miss (signoff/pending)
 signoff-1.0.1: free-space handoff-1.1.1 sources-ofa_port signoff/ofa_top.sources.toml
@@ -565,3 +598,4 @@ images: $(PORT_FINAL).png $(TOP_FINAL).png
 
 include tests/models/models.mk
 include tests/release_1_2.mk
+include tests/release_1_3.mk

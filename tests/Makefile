@@ -261,10 +261,13 @@ scan-cells: | $(BUILD)
 	done; done
 	sed -n '/^primitive/,/^endprimitive/p' $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $(BUILD)/cells/primitives.v
 
+# scan flops of a netlist that belong on a chain: every one but the spares
+scan_flops = grep '^ *SDFHx[0-9]_ASAP7' $(1) | grep -vc ' spare_g'
+
 scan: scan-cells
 	{ echo $(BUILD)/cells/primitives.v; for file in $(BUILD)/cells/?*_*.v; do echo "-v $$file"; done; \
 	  echo $(SCAN_NETLIST); echo $(ROOT)/tests/scan/scan_tb.sv; } > $(BUILD)/scan.f
-	$(SIMULATE) $(BUILD)/scan.f scan_tb $(BUILD)/scan.log +flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(SCAN_NETLIST)) $(SCAN_ARGS)
+	$(SIMULATE) $(BUILD)/scan.f scan_tb $(BUILD)/scan.log +flops=$$($(call scan_flops,$(SCAN_NETLIST))) $(SCAN_ARGS)
 
 # the top's chains, with each partition a single flop per chain from its scan model, or the partition's
 # own netlist, and the SRAM model
@@ -272,7 +275,7 @@ scan-top: scan-cells
 	{ echo $(BUILD)/cells/primitives.v; for file in $(BUILD)/cells/?*_*.v; do echo "-v $$file"; done; \
 	  echo $(ROOT)/tb/fakeram_256x128.v; echo $(SCAN_TOP_PARTITION); \
 	  echo $(SCAN_TOP_NETLIST); echo $(ROOT)/tests/scan/scan_top_tb.sv; } > $(BUILD)/scan_top.f
-	$(SIMULATE) $(BUILD)/scan_top.f scan_top_tb $(BUILD)/scan_top.log +flops=$$(grep -c '^ *SDFHx[0-9]_ASAP7' $(SCAN_TOP_NETLIST)) \
+	$(SIMULATE) $(BUILD)/scan_top.f scan_top_tb $(BUILD)/scan_top.log +flops=$$($(call scan_flops,$(SCAN_TOP_NETLIST))) \
 	  $(SCAN_TOP_ARGS)
 
 # the balance rule must fail on release 1.1's ECO partition, whose chains lie two flops apart, once the

@@ -44,6 +44,14 @@ $(eval $(call patched_sources,$(BUILD)/eco_1_2,$(R12_PATCHES)))
 sources-1.2: $(R12_SOURCES)/applied
 .PHONY: sources-1.2
 
+# release 1.3: release 1.2's sources with the bench's stimulus for two mutants of the top's wiring
+R13_PATCHES ?= $(R12_PATCHES) eco/bench_1_3.patch
+R13_SOURCES := $(BUILD)/eco_1_3/src
+$(eval $(call patched_sources,$(BUILD)/eco_1_3,$(R13_PATCHES)))
+
+sources-1.3: $(R13_SOURCES)/applied
+.PHONY: sources-1.3
+
 # synthesis of the changed RTL, with the release's script and settings
 $(ECO_PORT)/stamps/synth.sum: $(ECO_SOURCES)/applied FORCE
 	$(call stamp,$(RTL_ofa_port_eco) constraints/ofa_port/func.sdc tools/synthesis.tcl tools/tools.mk,$(SYNTH_SETTINGS_ofa_port))

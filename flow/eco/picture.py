@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # picture of an ECO'd level: every placed cell in grey, and the cells that the ECO added, from its
-# list of changes, in red
+# list of changes or its spare list, in red
 
 import argparse
 import re
@@ -11,7 +11,7 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument("--mark", type=float, default=0, help="least width in um of an added cell's box, to show it on a large die")
 parser.add_argument("definition")
-parser.add_argument("changes")
+parser.add_argument("changes", help="the ECO's list of changes, or a spare list (.csv)")
 parser.add_argument("output")
 arguments = parser.parse_args()
 text = open(arguments.definition).read()
@@ -19,7 +19,10 @@ design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
 corners = re.search(r"^DIEAREA ((?:\( -?\d+ -?\d+ \) )+);", text, re.M).group(1)
 points = [db.Point(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", corners)]
-added = {line.split()[1] for line in open(arguments.changes) if line.startswith("added ")}
+if arguments.changes.endswith(".csv"):
+    added = {line.split(",")[0] for line in open(arguments.changes) if line.startswith("spare_")}
+else:
+    added = {line.split()[1] for line in open(arguments.changes) if line.startswith("added ")}
 
 layout = db.Layout()
 layout.dbu = 1.0 / units
