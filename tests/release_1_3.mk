@@ -52,3 +52,19 @@ crossings-1.3: $(R13_SOURCES)/applied $(R12_SOURCES)/applied
 	  cat $(R13_CROSSING_COUNTS); } > runs/crossings_1_3.rst
 	grep '^register pairs:\|^added:\|^removed:\|^crossings:\|^instances:' $(R13_CROSSINGS)
 .PHONY: crossings-1.3
+
+# the two mutants of the top's wiring that release 1.2's bench left alive, each on a copy of the
+# release 1.3 sources, must fail the run that release 1.3's bench patch extends, in the RTL's order
+R13_MUTANTS := port2_trib_enable_stuck:resync:CM.1..reads port1_bip_pulse_stuck:multiframe:SM_BIP_ERRORS
+
+mutants-1.3: $(R13_SOURCES)/applied
+	for entry in $(R13_MUTANTS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; message=$${rest#*:}; \
+	  copy=$(R13_TESTS)/mutants/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(R13_SOURCES) $$copy/src; \
+	  patch -p1 -s -d $$copy/src < tests/eco_mutants/$$name.patch || exit 1; \
+	  if $(MAKE) -C tests silicon-order-bench ORDER_SOURCES=$$copy/src ORDER_RUNS=$$run CLOCK_MODEL=none \
+	    BUILD=$$copy/run > $$copy/run.log 2>&1; then echo "mutants-1.3: $$name passed $$run"; exit 1; fi; \
+	  grep -h -m 1 "$$message" $$copy/run/silicon_order_$$run.log || { echo "mutants-1.3: $$name failed $$run without the check"; exit 1; }; \
+	  echo "mutants-1.3: $$name fails $$run"; \
+	done
+.PHONY: mutants-1.3
