@@ -704,3 +704,151 @@ improves. The layout of release 1.2 itself was not timed.
        The argument against a combinational path (0.1 ns left of half a
        period under the 0.9 ns output budget) stands.
      - by reading
+
+Release 1.3 spare cells
+-----------------------
+
+The plan of release 1.3 (specification, section Spare cells) was reviewed with
+its scripts and the routed layouts of both levels, as the stages first built
+them. Two fixes were worked through the spares at each level on copies of the
+routed databases: the spare's inputs cut from their tie net and joined to the
+fix, a spare flop's clock moved to a CLK_D2 leaf, the touched nets routed
+incrementally on the level's layers, and the paths timed at SS and FF with the
+router's extraction in ``func``. Every edit routed with no unrouted net and an
+empty DRC report, and the top's worst hold at FF read +7.8 ps in the router's
+timer before and after each edit. DRC decks, equivalence, shift mode, the TT
+corner and flat timing were not run on the edited copies.
+
+.. list-table:: Fixes worked through the spares
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Fix
+     - Spare, distance
+     - Setup at SS, before and after
+     - Hold at FF, before and after
+   * - Partition, ``u_port_regs.sticky[0]`` inverted
+     - ``INVx1``, 7.5 um
+     - +626.7, +589.1 ps
+     - +92.2, +104.8 ps
+   * - Partition, a CLK_D2 stage between ``u_oh_proc.jc_step[0]`` and
+       ``jc_step[1]``
+     - ``SDFHx1``, 4.0 um
+     - +1611.0, then +1709.9 and +1786.6 ps
+     - +103.8, then +58.2 and +36.1 ps
+   * - Top, ``u_regs.bus_status[0]`` inverted
+     - ``INVx1``, 0.4 um
+     - +857.4, +845.3 ps
+     - no hold path through the pin
+   * - Top, a CLK_D2 stage between ``u_egress0.eg_trib[0]`` and
+       ``sent_trib[0]``
+     - ``SDFHx1``, 80.8 um
+     - +1787.1, then +1753.0 and +1624.9 ps
+     - +34.9, then +44.1 and +80.5 ps
+
+A flop stage gives two figures after the fix, into the spare flop and out of
+it. Moving the spare flop's clock to the top's D2 leaf took the hold of that
+leaf's other flops from +18.9 to +16.6 ps; other neighbours moved by less than
+2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R44
+     - high
+     - The goals of both sign-off configurations described an earlier plan.
+       The partition failed ``cells_added: 629 (at most 459)``, the top
+       ``cells_added: 1008 (at most 882)`` and ``nets_rerouted: 1009 (at most
+       474)``, although the top's stage touches only 269 nets.
+     - ``cells_added`` is the plan's count with its tie cells (37 x 17 and
+       56 x 18). The first routing of the new pins in the spine and the egress
+       band left 679 spacing violations, which the detailed router cleared by
+       rerouting about 700 neighbours, so the top's bound on rerouted nets is
+       the measured 961 and 4% more, with that reason in the configuration.
+     - goals of both sign-off runs
+   * - R45
+     - high
+     - The frozen check of the top failed ``clock_tree: 56 changes:
+       spare_g00_13_ICGx1 (added) ...``. The check counts a clock gate as a
+       cell of the clock tree even with its clock pin tied, and the table
+       excepted only the spare flops.
+     - The frozen table's generator lists the spare clock gates among the
+       exceptions, with that reason.
+     - frozen check of ``ofa_top_1_3``
+   * - R46
+     - medium
+     - The reach was set against the register units alone. An ``OR2x2`` 15.6
+       um away, inside the top's 25 um reach, put before
+       ``u_counters.read_count[1][30]`` took setup at SS from +49.4 to
+       -28.6 ps. In the partition an ``AO22x1`` 9.5 um away in front of
+       ``u_slot_map.lane_match[30]`` left 9.3 ps. The detours measured 8 to
+       11 ps more than the detour table gives (an ``OR2x2`` at 15.5 um cost
+       78.0 ps against about 70).
+     - The specification lists the units whose worst path is tighter than the
+       detour at the reach (``u_slot_map``, ``u_counters``,
+       ``u_buffer_read3``) with the distance at which the slowest and the
+       fastest type still fit, less 11 ps, and states that the table reads
+       low. A fix on the count increments of ``u_counters`` can't in general
+       be made in metal.
+     - unit slack and detour records (run record Release 1.3)
+   * - R47
+     - medium
+     - The 100 um reach was described as the street between the SRAM rows,
+       but it covers every register where no group fits, 5,467 of the top's
+       12,529. 389 egress registers are over 25 um from a spare inverter, up
+       to 95.3 um (``u_egress1.eg_data[92]``), and so are top-level clock
+       gates (``clockgate$_162``, 94.4 um), ``u_sync_distribution`` (93.6 um)
+       and the divider (82.8 um), whose worst slacks (183.7 to 252.3 ps) lie
+       below the 300 to 390 ps of a 100 um detour.
+     - The specification gives the registers of that class per unit and the
+       slack that a fix on them needs. The spare check prints the count per
+       unit.
+     - ``make check-spares-1.3``
+   * - R48
+     - low
+     - The specification quoted the unit slacks of an earlier layout
+       (``u_regs`` 131.0 ps, the buffer units 103.8 to 162.0 ps).
+     - The figures are those of the final layouts (``u_regs`` 130.9 ps, the
+       buffer read units 96.7 to 160.4 ps), from the generated unit slack
+       record.
+     - ``make unit-slack-1.3``
+   * - R49
+     - low
+     - A spare ``SDFHx1`` has only a QN output. The CLK_D2 stage had to take
+       its input from the upstream flop's inverted output, or it would have
+       needed one of the group's inverters too.
+     - The spare group table says so.
+     - by reading
+   * - R50
+     - low
+     - The plan holds the reach less 2.5 um, while legalization moved a
+       group's cells up to 4.97 um, so a spare can end beyond the reach
+       without the plan knowing.
+     - The specification names the spare check, which measures every placed
+       spare, as the guard. On the final layouts the farthest register is
+       16.0 um from its nearest spare of a type in the partition (18 um
+       reach) and 23.3 um at the top (25 um).
+     - ``make check-spares-1.3``
+   * - R51
+     - low
+     - The metal-only ECO's frozen table held no M1, although the plan
+       allows changes only from V1 up.
+     - M1 can't be held as a layer. A new connection lands a via on a cell's
+       M1 pin, which the frozen check counts as an M1 change: with M1 in its
+       tables, release 1.3's own stages fail it with 188 and 368 such vias.
+       ``base_layers`` holds the cells and their own M1, and the
+       specification says so.
+     - frozen check with M1 held, run once on both levels
+   * - R52
+     - low
+     - The unit slack record timed D pins only, so the top's 216 clock gates,
+       and with them the spare clock gate, had no budget.
+     - The record times the enable of each clock gate as a unit of its own:
+       +219.4 ps setup at SS and +85.0 ps hold at FF.
+     - ``make unit-slack-1.3``

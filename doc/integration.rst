@@ -176,15 +176,110 @@ Release 1.2 replaces releases 1.0.1 and 1.1.1 for new integrations. Its
 sign-off figures are in the README and in run record Release 1.2.
 
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to the routed partition of release 1.1.1 and the
+routed top of release 1.2, so that a small fix after tape-out needs new metal
+only. Function, RTL, ports, pins, pin order, outline and every released cell
+are those of release 1.2. The one released cell that goes is the top's clock
+buffer ``clkbuf_6_7__f_clk_core``, which drove nothing. The specification's
+section Spare cells gives the plan and its reasons.
+
+.. list-table:: Spare cells of release 1.3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``ofa_port`` (each copy)
+     - ``ofa_top``
+   * - Groups
+     - 37
+     - 56
+   * - Spares, tie cells
+     - 481, 148
+     - 784, 224
+   * - Share of the placed cells
+     - 1.70%
+     - 1.22%
+   * - Reach where a group fits
+     - 18 um
+     - 25 um
+   * - Reach in channels and narrow strips
+     - 18 um
+     - 100 um
+
+A group holds two ``INVx1`` and one each of ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x2`` and
+``BUFx2``, two ``SDFHx1``, and at the top one ``ICGx1``, all RVT, with four
+``TIELOx1`` that hold every input low. Spare instances are named
+``spare_g<group>_<index>_<type>`` and tie cells ``spare_g<group>_tie<n>``.
+``<level>_spares.csv`` in the hand-off lists each spare with its type, origin,
+orientation, group and the unit whose registers placed the group.
+
+A spare flop's clock pin is on the leaf net of the nearest CORE register, and
+its D, SI and SE are tied low. It is clocked at 1 GHz and holds 0, and it sits
+on no scan chain, so the chain lengths and the test patterns of release 1.2
+stand. The spare clock gate has every input tied low and drives nothing.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A fix made on the spares keeps every cell, fill included, in its place and
+changes only wires and vias from V1 up to M5 in the partition and M7 at the
+top. The grid above those layers stays as it is. The steps on the routed
+database of the level are these:
+
+#. Cut the spare's inputs from its tie net and connect them, and its output,
+   to the nets of the fix. A tie cell that is left with no load stays.
+#. For a spare flop on CLK_D2 or CLK_D4, move its clock pin from its CORE
+   leaf to a leaf of that clock near it. For the spare clock gate, join CLK
+   to a leaf of its clock and SE to ``test_mode``.
+#. Remove the wires of every touched net, route them incrementally on the
+   level's layers, and extract and time the level in both modes at SS and FF.
+
+Such a release is signed off with a ``[frozen]`` table that starts from release
+1.3's final layout of the level and keeps ports, pins, pin order, outline,
+clock tree and base layers, with the layers above the level's routing. The
+clock-tree sinks that the fix adds or moves are its only exceptions. A spare
+within the reach of a register costs a detour of up to 92 ps at SS in the
+partition and 120 ps at the top, so a fix must fit in its path's slack; a
+register in an SRAM channel of the top may be up to 100 um from a spare, which
+only paths with about 390 ps of slack can take. The review of the plan worked
+two such fixes through the spares (design review, items R44 onwards).
+
+.. list-table:: Hand-off files of release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Release 1.3
+   * - ``<level>.gds``, ``<level>.v``
+     - Changed by the spare cells and, at the top, the removed buffer.
+   * - ``<level>_<corner>.lib``, ``<level>_<corner>.spef``
+     - Written again from the changed layouts.
+   * - ``<level>_shift_<corner>.lib``
+     - New: timing models in the scan shift mode (section `What the models
+       leave out`_).
+   * - ``<level>_spares.csv``
+     - New: the spare list.
+   * - ``<level>.lef``, ``<level>_pins.txt``, ``<level>_<mode>.sdc``
+     - Unchanged.
+
+Release 1.3 replaces release 1.2 for new integrations.
+
+
 Hand-off files
 --------------
 
 ``make handoff`` builds both levels from the RTL to GDS, applies the ECOs of
-releases 1.1.1 and 1.2, writes their views, stand-alone constraints and pin
-orders, checks the constraints, and then gathers one folder per level of
-release 1.2 in ``build/handoff/``. ``make handoff-1.1.1`` gathers those of
-release 1.1.1 in ``build/handoff_1_1_1/``. Each folder holds the same
-kinds of file, named after its level.
+releases 1.1.1 and 1.2 and the spare stages of release 1.3, writes their views,
+stand-alone constraints and pin orders, checks the constraints, and then
+gathers one folder per level of release 1.3 in ``build/handoff/``. ``make
+handoff-1.2`` and ``make handoff-1.1.1`` gather those of the earlier releases
+in ``build/handoff_1_2/`` and ``build/handoff_1_1_1/``. Each folder holds the
+same kinds of file, named after its level. The shift-mode models and the spare
+list come with release 1.3 only.
 
 .. list-table:: Files of build/handoff/<level>/
    :header-rows: 1
@@ -217,9 +312,16 @@ kinds of file, named after its level.
      - Parasitics of the level's own nets at each corner. A flat reading of
        the block takes the top's SPEF and the partition's SPEF once for each
        of the four instances, annotated under ``u_port0`` to ``u_port3``.
+   * - ``<level>_shift_SS.lib``, ``<level>_shift_TT.lib``,
+       ``<level>_shift_FF.lib``
+     - Timing models of the routed level in the scan shift mode, with every
+       divider bypassed. The top's are written with the partition's shift
+       models.
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - Stand-alone constraints of the functional and the scan shift mode
        (section `Port budgets`_).
+   * - ``<level>_spares.csv``
+     - Spare list (section `Release 1.3`_).
    * - ``<level>_pins.txt``
      - Pin order table, one row per pin shape.
 
@@ -951,10 +1053,16 @@ Timing models with the forwarded clocks).
        and read it 156 ps better than the netlist at SS, so ``rst_n`` is judged
        on the netlist alone.
    * - Scan shift
-     - No view is written. The bypassed divider forwards ``clk_core`` as a
-       combinational clock, which the functional arc does not describe.
-       Shift timing at the chip uses the netlists, the SPEF and the ``shift``
-       SDC.
+     - Up to release 1.2 no view is written. The bypassed divider forwards
+       ``clk_core`` as a combinational clock, which the functional arc does
+       not describe. From release 1.3 the hand-off has shift views, written
+       with the generated clocks on the forwarded ports taken off, so that
+       each forwarded clock is a combinational arc from ``clk_core``. The
+       writer leaves out the shift SDC's exceptions with ``-through`` or
+       ``-to``, which makes the views tighter than the netlist. They were not
+       compared with the netlists, so shift timing at the chip is still judged
+       on the netlists, the SPEF and the ``shift`` SDC, and the views serve
+       the chip's own first estimates.
    * - TT
      - The TT views are written but not compared.
 

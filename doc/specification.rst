@@ -1700,6 +1700,256 @@ pass nearest, after that chain's nearest flop. Chains 2 and 3 of the partition
 take two each (section `Scan`_).
 
 
+Spare cells
+-----------
+
+From release 1.3 on, each routed level carries groups of spare cells, so that a
+small fix after tape-out can be made in metal only. A spare has its inputs tied
+low and its outputs open. The spares are added to the routed layouts of release
+1.2 by a scripted stage that places them in free sites and moves no released
+cell. The partition's spares stand in each of its four copies.
+
+.. list-table:: Spare cells per level
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``ofa_port``
+     - ``ofa_top``
+   * - Groups shared among the units by their registers
+     - 22
+     - 40
+   * - Groups added for reach
+     - 15
+     - 16
+   * - Groups
+     - 37
+     - 56
+   * - Spares in a group
+     - 13
+     - 14
+   * - Spares
+     - 481
+     - 784
+   * - Share of the level's 28,361 and 64,298 placed cells
+     - 1.70%
+     - 1.22%
+   * - Tie cells (``TIELOx1``), four in a group
+     - 148
+     - 224
+   * - Reach where a group fits
+     - 18 um
+     - 25 um
+   * - Reach in channels, halos and narrow strips
+     - 18 um
+     - 100 um
+
+A share of 1 to 2% of the placed cells is usual. The partition takes the larger
+share, since it holds the framing, Cm and GMP logic, where the changes so far
+were made. The top's cells are mostly buffers and the flops of wide SRAM paths,
+so the top takes a share near the lower end, and its count is set by reach
+rather than by share.
+
+Mix
+~~~
+
+A group holds one spare of each type below, two inverters and two flops, all
+in the RVT flavour, which leaks least. A spare never switches until it is
+used, and a flavour can't be changed in metal. The types are those that the
+netlists use most, in a drive that the design itself uses.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - polarity fixes, and the select of a mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - any function with the inverters
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - gating an enable or a status bit
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term added to an existing condition
+   * - ``AO22x1``
+     - 1
+     - a 2-input mux with one inverter, since the kit has no mux cell
+   * - ``XOR2x2``
+     - 1
+     - a polarity that a register selects, parity
+   * - ``BUFx2``
+     - 1
+     - a load split or a slow edge after a fix
+   * - ``SDFHx1``
+     - 2
+     - a pipeline stage or a sticky bit, the design's own scan flop. It has
+       only a QN output, so a stage inverts unless it takes the inverted
+       input or one of the group's inverters
+   * - ``ICGx1`` (top only)
+     - 1
+     - a gated enable, the top's own clock gate
+
+Each tie cell drives at most 8 spare inputs of its own group, each within
+10 um of it, so that a fix that frees an input leaves a short stub and the tie
+net stays within its group.
+
+Spread
+~~~~~~
+
+The groups are placed by query from the placed registers of each unit (the
+first level of the instance name, or the level itself). Each unit gets groups
+in proportion to its registers, at least one for a unit with half a group's
+share or more, placed at the medians of clusters of its registers. Where a
+register is still farther from a group than the reach, a group is added at the
+nearest free point, farthest register first. The plan holds the reach less
+2.5 um, since legalization spreads a group's cells about its point (1.1 um on
+average, 5.0 um at most on the layouts of release 1.3). The spare check, which
+measures each placed spare, is the guard.
+
+A group stands only where it fits: on a row, at least 2 um from the row's ends,
+outside every macro's 1 um halo, every channel and every blockage by 2 um. A
+channel is a gap of up to 12 um between two macros (section `Channels`_), or
+the crossing of two such gaps between four macros. At the top this keeps spares
+out of the pin channels of the SRAM columns, the street between rows A and B,
+the gaps between partitions and between the column and the field, and the band
+kept free of cells at the notch's corner. The partition has no macro and no
+placement blockage, so its whole core is open to spares.
+
+Reach
+~~~~~
+
+The reach is the farthest that any register may stand from the nearest spare
+of each type, measured between cell centres in Manhattan distance. A fix
+through a spare adds a detour, from the register to the spare and back to the
+old load. Its cost at SS, with the platform's average signal wire and RVT
+spares, is in the table (run record Release 1.3, detour cost).
+
+.. list-table:: Detour through one spare at SS
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Distance to the spare
+     - Fastest type
+     - ``BUFx2``
+     - ``AO22x1``, the slowest
+   * - 10 um
+     - 38.1 ps (``NOR2x1``)
+     - 51.8 ps
+     - 60.8 ps
+   * - 18 um
+     - 65.8 ps (``AND2x2``)
+     - 70.9 ps
+     - 92.2 ps
+   * - 25 um
+     - 84.0 ps (``AND2x2``)
+     - 89.0 ps
+     - 119.5 ps
+   * - 100 um
+     - 303.1 ps (``AND2x2``)
+     - 313.3 ps
+     - 382.7 ps
+
+The table comes from the Liberty tables and a wire model, and reads low.
+Detours routed on the release 1.3 layouts cost 8 to 11 ps more than it gives
+for the same distance (design review, R46).
+
+The reach is set against the register units, ``u_port_regs`` in the partition
+and ``u_regs`` at the top, where the configuration and status fixes that spares
+serve land. Their worst setup slack at SS is 107.1 ps and 130.9 ps (run record
+Release 1.3, unit slack). The reach is the largest distance at which a detour
+through the slowest type fits in that slack with about 10 ps to spare: 18 um in
+the partition and 25 um at the top. The count then follows from the reach.
+
+Other units have tighter paths, and on them a fix must take a nearer spare or
+a path with more slack. The worst path of each is given with the distance at
+which a detour through the slowest type (``AO22x1``) and the fastest
+(``AND2x2``) still fits, less the 11 ps that the table reads low.
+
+.. list-table:: Units whose worst path is tighter than the detour at the reach
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Unit
+     - Worst setup slack, SS
+     - ``AO22x1`` fits within
+     - ``AND2x2`` fits within
+   * - ``u_slot_map`` (partition)
+     - 78.8 ps
+     - 11 um
+     - 18 um, the reach
+   * - ``u_counters`` (top)
+     - 49.4 ps
+     - 2 um
+     - 6 um
+   * - ``u_buffer_read3`` (top)
+     - 96.7 ps
+     - 16 um
+     - 25 um, the reach
+
+On the tightest paths of ``u_counters``, its count increments, a fix fits only
+through a spare a few um away, which few of its registers have, so such a fix
+can't in general be made in metal. Its other paths, and every path of a unit
+not listed, can take any spare within the reach.
+
+A register in a channel, a halo, a keep-out or a strip too narrow for a group
+is served from outside it. This covers 421 of the partition's 5,197 registers,
+all near the core's edge and within the 18 um reach, and 5,467 of the top's
+12,529, most of them in the SRAM pin channels and the street between rows A and
+B (the buffer read units, 4,347), the egress registers in the pin channels (713) and
+the input strip at the west edge. A register in the street can be 94 um from
+the nearest point where a group fits, so the top's reach there is 100 um. A
+detour of that length costs 300 to 390 ps at SS, more than the worst slack of
+any unit with registers there (96.7 ps for the buffer units to 252.3 ps for
+the divider), so a metal-only fix on such a register can only use a path with
+that much slack. The check prints the count of these registers per unit.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A spare flop's clock pin joins the CORE tree now, on the leaf net of the
+nearest CORE register (a net the tree builder names ``clknet_leaf_*_clk_core``),
+and its D, SI and SE are tied low. A register with a tied clock pin is an
+unclocked register to the sign-off's constraint check, and joining the tree
+only at an ECO would need a clock route on a frozen tree. Each spare flop adds
+one sink to a leaf; the skew and insertion delay before and after are in the
+run record of release 1.3. A fix that needs a flop on CLK_D2 or CLK_D4 moves
+its clock pin from the CORE leaf to a leaf of that clock, in metal.
+
+The spare clock gate's CLK, ENA and SE are tied low. A clock gate with a tied
+clock is not an unclocked register and loads no tree. A fix that uses it joins
+CLK to a leaf of its clock and SE to ``test_mode``, as the layout does for the
+top's own gates (section `Scan`_).
+
+The spare flops sit on no chain, so the chain lengths of release 1.2 stand. A
+flop with a tied D holds nothing that a test needs, and a chain change would
+move every later flop of the chain against the tester's patterns. A fix that
+uses a spare flop leaves it off the chain, at the cost of one flop's faults in
+coverage, as release 1.1 did for its four flops.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO keeps every cell, fill included, where release 1.3 placed it,
+and changes wires and vias only from V1 up to the level's top routing layer, M5
+in the partition and M7 at the top. It cuts the used spare's inputs from their
+tie net, joins them and its output to the fix's nets, moves a spare flop's
+clock pin to a leaf of the clock that the fix needs, and routes the touched
+nets incrementally. A release made so has its own sign-off configuration with
+a ``[frozen]`` table that starts from release 1.3's final layout of the level
+and keeps ports, pins, pin order, outline, clock tree and ``base_layers``, with
+the layers above the level's routing. M1 is not held as a layer: a new
+connection lands a via on a cell's M1 pin, which the check counts as an M1
+change (the stages of release 1.3 added 188 and 368), while ``base_layers``
+holds the cells and their own M1. The table's exceptions are the clock-tree
+sinks that the fix adds or moves, generated from the ECO's lists as for release
+1.3. No such ECO script exists until a change asks for one.
+
 Known limitations
 -----------------
 

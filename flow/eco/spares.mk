@@ -189,7 +189,7 @@ signoff/ofa_port_1_3.frozen.toml: $(PORT13)/results/1_spares.odb flow/eco/spare_
 	  $(foreach layer,V5 M6 V6 M7 V7 M8 V8 M9,--layer $(layer)) $(PORT13)/spares/placed.txt $(PORT13)/removed_cells.txt $@
 
 signoff/ofa_top_1_3.frozen.toml: $(TOP13)/results/1_spares.odb flow/eco/spare_frozen.py
-	python3 flow/eco/spare_frozen.py --start build/ofa_top_1_2/final/ofa_top.def --registers 'SDFH*' \
+	python3 flow/eco/spare_frozen.py --start build/ofa_top_1_2/final/ofa_top.def --registers 'SDFH*' --gates 'ICG*' \
 	  $(foreach layer,V7 M8 V8 M9,--layer $(layer)) $(TOP13)/spares/placed.txt $(TOP13)/removed_cells.txt $@
 
 # flat timing and clock insertion of the top over the partition, both with their spares

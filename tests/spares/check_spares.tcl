@@ -189,11 +189,23 @@ set types {}
 foreach inst $spares { dict lappend types [[$inst getMaster] getName] [centre $inst] }
 set registers {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} continue
   lassign [centre $inst] x y
   lappend registers [list [$inst getName] $x $y [group_fits $x $y]]
 }
 puts "check_spares: [llength $registers] registers, [llength [lsearch -all -index 3 $registers 0]] where no group fits"
+set far {}
+foreach register $registers {
+  lassign $register name x y fits
+  if {$fits} continue
+  set unit level
+  regexp {^(u_[A-Za-z0-9_]+)[./\\]} $name -> unit
+  dict incr far $unit
+}
+dict for {unit count} $far {
+  puts [format "check_spares: %-22s %5d registers where no group fits" $unit $count]
+}
 dict for {type places} $types {
   foreach class {1 0} limit [list $::env(SPARES_REACH) $::env(SPARES_CHANNEL_REACH)] label {"where a group fits" "elsewhere"} {
     set worst 0.0

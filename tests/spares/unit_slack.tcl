@@ -1,4 +1,5 @@
-# worst setup slack at the level's corner of paths that end at each unit's registers
+# worst slack at the level's corner of paths that end at each unit's registers: their D pins, and
+# the enable of a clock gate
 
 source $::env(OFA_ROOT)/flow/read_layout.tcl
 set block [ord::get_db_block]
@@ -9,13 +10,19 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [string match spare_* [$inst getName]]} continue
   set unit level
   regexp {^(u_[A-Za-z0-9_]+)[./\\]} [$inst getName] -> unit
-  dict lappend units $unit [$inst getName]
+  set pin D
+  if {[string match ICG* [$master getName]]} {
+    set pin ENA
+    set unit clock_gates
+  }
+  dict lappend units $unit [list [$inst getName] $pin]
 }
 set out [open $::env(SLACK_REPORT) a]
 foreach unit [lsort [dict keys $units]] {
   set pins {}
-  foreach name [dict get $units $unit] {
-    set pin [get_pins -quiet "[string map {\\ \\\\} $name]/D"]
+  foreach entry [dict get $units $unit] {
+    lassign $entry name data_pin
+    set pin [get_pins -quiet "[string map {\\ \\\\} $name]/$data_pin"]
     if {[llength $pin]} { lappend pins $pin }
   }
   if {![llength $pins]} continue
