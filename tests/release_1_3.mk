@@ -53,17 +53,23 @@ crossings-1.3: $(R13_SOURCES)/applied $(R12_SOURCES)/applied
 	grep '^register pairs:\|^added:\|^removed:\|^crossings:\|^instances:' $(R13_CROSSINGS)
 .PHONY: crossings-1.3
 
-# the two mutants of the top's wiring that release 1.2's bench left alive, each on a copy of the
-# release 1.3 sources, must fail the run that release 1.3's bench patch extends, in the RTL's order
-R13_MUTANTS := port2_trib_enable_stuck:resync:CM.1..reads port1_bip_pulse_stuck:multiframe:SM_BIP_ERRORS
+# the mutants of the top's wiring that release 1.2's bench left alive, each on a copy of the release
+# 1.3 sources. trib_enable[1] of u_port2 stuck at 1 must fail the resync run that release 1.3's bench
+# patch extends. st_bip[1] of u_counters stuck at 1 stays a survivor: the partition holds its BIP counts
+# at 0 outside the pulse, so no run at the pins can see it, and its run must pass
+R13_MUTANTS := port2_trib_enable_stuck:resync:CM.1..reads
+R13_SURVIVORS := port1_bip_pulse_stuck:multiframe
 
 mutants-1.3: $(R13_SOURCES)/applied
-	for entry in $(R13_MUTANTS); do \
+	for entry in $(R13_MUTANTS) $(R13_SURVIVORS); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; message=$${rest#*:}; \
 	  copy=$(R13_TESTS)/mutants/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(R13_SOURCES) $$copy/src; \
 	  patch -p1 -s -d $$copy/src < tests/eco_mutants/$$name.patch || exit 1; \
 	  if $(MAKE) -C tests silicon-order-bench ORDER_SOURCES=$$copy/src ORDER_RUNS=$$run CLOCK_MODEL=none \
-	    BUILD=$$copy/run > $$copy/run.log 2>&1; then echo "mutants-1.3: $$name passed $$run"; exit 1; fi; \
+	    BUILD=$$copy/run > $$copy/run.log 2>&1; then \
+	    case " $(R13_SURVIVORS) " in *" $$entry "*) echo "mutants-1.3: $$name survives $$run, as listed"; continue;; esac; \
+	    echo "mutants-1.3: $$name passed $$run"; exit 1; fi; \
+	  case " $(R13_SURVIVORS) " in *" $$entry "*) echo "mutants-1.3: the listed survivor $$name failed $$run"; exit 1;; esac; \
 	  grep -h -m 1 "$$message" $$copy/run/silicon_order_$$run.log || { echo "mutants-1.3: $$name failed $$run without the check"; exit 1; }; \
 	  echo "mutants-1.3: $$name fails $$run"; \
 	done
