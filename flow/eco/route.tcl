@@ -4,12 +4,16 @@ foreach lef $::env(OFA_LEFS) { read_lef $lef }
 read_db $::env(OFA_DB)
 set block [ord::get_db_block]
 
-# the touched nets lose their old wires, so that the router connects their new pins
+# the touched nets lose their old wires, so that the router connects their new pins. With
+# OFA_KEEP_CLOCK_WIRES a clock net keeps its wires and the router only adds or takes off a sink's branch:
+# a clock leaf routed again from scratch moved its other sinks' arrival by up to 6.5 ps
 set touched [split [string trim [read [open $::env(OFA_TOUCHED)]]] "\n"]
+set keep_clocks [expr {[info exists ::env(OFA_KEEP_CLOCK_WIRES)] && $::env(OFA_KEEP_CLOCK_WIRES)}]
 set destroyed 0
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco: touched net $name is not in the database" }
+  if {$keep_clocks && [$net getSigType] eq "CLOCK"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed

@@ -33,7 +33,7 @@ $$($(1)_DIR)/spares/sites.txt: $$($(1)_ROUTED).odb flow/eco/spare_sites.tcl
 	OFA_DB=$$< OFA_SITES=$$@ $$($(1)_LAYOUT) flow/eco/spare_sites.tcl > $$($(1)_DIR)/logs/0_sites.log 2>&1
 
 $$($(1)_DIR)/stamps/spares.sum: FORCE
-	$$(call stamp,flow/eco/spare_plan.py flow/eco/spares.tcl,$$(strip $$(SPARE_CELLS_$$($(1)_DESIGN)) $$(SPARE_TIE) \
+	$$(call stamp,flow/eco/spare_plan.py flow/eco/spares.tcl flow/eco/route.tcl,$$(strip $$(SPARE_CELLS_$$($(1)_DESIGN)) $$(SPARE_TIE) \
 	  $$(SPARE_TIE_FANOUT) $$(SPARE_HALO) $$(SPARE_CHANNEL) $$(SPARE_MARGIN) $$(SPARE_SPREAD) $$(SPARE_CLOCK_LEAVES) $$(SPARE_SHARED_$$($(1)_DESIGN)) \
 	  $$(SPARE_REACH_$$($(1)_DESIGN)) $$(SPARE_CHANNEL_REACH_$$($(1)_DESIGN)) $$($(1)_REMOVE)))
 
@@ -51,7 +51,7 @@ $$($(1)_DIR)/results/1_spares.odb: $$($(1)_DIR)/spares/plan.txt
 	grep "^spares:" $$($(1)_DIR)/logs/1_spares.log
 
 $$($(1)_DIR)/results/2_route.odb: $$($(1)_DIR)/results/1_spares.odb flow/eco/route.tcl
-	OFA_DB=$$< OFA_OUT=$$@ OFA_TOUCHED=$$($(1)_DIR)/touched_nets.txt $$($(1)_LAYERS) \
+	OFA_DB=$$< OFA_OUT=$$@ OFA_TOUCHED=$$($(1)_DIR)/touched_nets.txt $$($(1)_LAYERS) OFA_KEEP_CLOCK_WIRES=1 \
 	$$($(1)_LAYOUT) flow/eco/route.tcl > $$($(1)_DIR)/logs/2_route.log 2>&1
 	grep "^eco:" $$($(1)_DIR)/logs/2_route.log
 
