@@ -770,7 +770,8 @@ leaf's other flops from +18.9 to +16.6 ps; other neighbours moved by less than
        56 x 18). The first routing of the new pins in the spine and the egress
        band left 679 spacing violations, which the detailed router cleared by
        rerouting about 700 neighbours, so the top's bound on rerouted nets is
-       the measured 961 and 4% more, with that reason in the configuration.
+       the measured figure rounded up (961 on that layout, 994 on the final
+       one), with that reason in the configuration.
      - goals of both sign-off runs
    * - R45
      - high

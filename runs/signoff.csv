@@ -13,6 +13,20 @@ ofa_port,setup_slack_ns,0.049256
 ofa_port,synth_cells,25495
 ofa_port,timed_endpoints,21936
 ofa_port,wire_length_um,165043
+ofa_port_1_3,bench_egress_words_per_kcycle,1000
+ofa_port_1_3,cell_area_um2,4253.96
+ofa_port_1_3,core_area_um2,7295.31
+ofa_port_1_3,die_area_um2,8053.7
+ofa_port_1_3,excepted_endpoints,64
+ofa_port_1_3,exceptions,6
+ofa_port_1_3,hold_slack_ns,0.009824
+ofa_port_1_3,multicycles,7
+ofa_port_1_3,period_ns,1
+ofa_port_1_3,power_mw,9.03976
+ofa_port_1_3,setup_slack_ns,0.09289
+ofa_port_1_3,synth_cells,25495
+ofa_port_1_3,timed_endpoints,21952
+ofa_port_1_3,wire_length_um,175540
 ofa_port_eco,bench_egress_words_per_kcycle,1000
 ofa_port_eco,cell_area_um2,4182.21
 ofa_port_eco,core_area_um2,7295.31
@@ -57,6 +71,21 @@ ofa_top_1_2,setup_slack_ns,0.057475
 ofa_top_1_2,synth_cells,36361
 ofa_top_1_2,timed_endpoints,57836
 ofa_top_1_2,wire_length_um,997484
+ofa_top_1_3,bench_egress_words_per_kcycle,1000
+ofa_top_1_3,cell_area_um2,9503.96
+ofa_top_1_3,core_area_um2,118889
+ofa_top_1_3,die_area_um2,120400
+ofa_top_1_3,excepted_endpoints,616
+ofa_top_1_3,exceptions,18
+ofa_top_1_3,hold_slack_ns,0.006086
+ofa_top_1_3,max_delays_ns,1
+ofa_top_1_3,multicycles,7
+ofa_top_1_3,period_ns,1
+ofa_top_1_3,power_mw,91.582
+ofa_top_1_3,setup_slack_ns,0.057476
+ofa_top_1_3,synth_cells,36361
+ofa_top_1_3,timed_endpoints,57836
+ofa_top_1_3,wire_length_um,998901
 ofa_top_eco,bench_egress_words_per_kcycle,1000
 ofa_top_eco,cell_area_um2,9380.76
 ofa_top_eco,core_area_um2,118889

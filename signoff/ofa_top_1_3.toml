@@ -12,8 +12,9 @@ gds = "build/ofa_top_1_3/final/ofa_top.gds"
 # Targets of the spare stage, from its plan: 56 groups of 14 spares with 4 tie cells each, the idle
 # clock buffer as the one cell removed and no released cell moved or resized. The stage touches 265 nets
 # (224 tie nets, 40 clock leaves and the buffer's input net). The first routing of the new pins in the
-# spine and the egress band left 679 spacing violations, which the detailed router cleared by rerouting
-# about 700 neighbours, so the bound is the 961 rerouted nets of the first layout and 4% more
+# spine and the egress band left about 680 spacing violations, which the detailed router cleared by
+# rerouting about 700 neighbours. The bound is the measured figure (961 on the first layout, 994 once
+# the clock nets kept their wires) rounded up
 
 [[goal]]
 figure = "cells_added"
