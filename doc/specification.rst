@@ -1572,7 +1572,8 @@ partition's chains differ by up to two flops. The scan test holds the longest
 chain of a level against its shortest: the partition's four chains and the
 four chains through each copy within two flops, and the top's six CORE chains
 within one. The change of release 1.2 adds no register, so its chains are
-those of release 1.1.1.
+those of release 1.1.1. The spare flops of release 1.3 sit on no chain
+(section `Spare cells`_), so its chains are those of release 1.2 as well.
 
 .. list-table:: Scan chain lengths in flops
    :header-rows: 1

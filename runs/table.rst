@@ -54,3 +54,9 @@ record beside this table.
    "release_1_2", "ofa_top", "ECO of the top, make signoff from an empty build, SIGNOFF FAIL (record: the recorded power came from stale activity)", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
    "release_1_2", "ofa_top", "ECO of the top, release run on the clean build of a202db3, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
    "release_1_2", "ofa_top", "ECO of the top, make signoff from an empty build at 44838b8, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_3", "ofa_port", "spares, first layout (27 groups), whole sign-off (tie net named as its cell: netlist refused)", "", "", "", "", "0", ""
+   "release_1_3", "ofa_port", "spares, 29 groups, spare check FAIL (reach after legalization)", "", "", "", "", "0", ""
+   "release_1_3", "ofa_top", "spares, 56 groups, flat clocks FAIL (spare flops on a clock gate's leaf: skew 120.6 ps)", "+49.4 (flat)", "0", "+7.8 (flat)", "", "0", ""
+   "release_1_3", "ofa_top", "spares, clock nets routed again, whole sign-off stopped after slack (all passed, hold down to +3.5)", "+57.5", "0", "+3.5", "", "0", ""
+   "release_1_3", "ofa_port", "spares, clock nets keep their wires, whole sign-off in record mode, SIGNOFF PASS", "+92.9", "0", "+9.8", "0", "0", "4254"
+   "release_1_3", "ofa_top", "spares, clock nets keep their wires, whole sign-off in record mode, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9504 cells, 54686 macros"
