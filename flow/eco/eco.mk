@@ -397,8 +397,8 @@ TOP12_HOLD_MARGIN = $(TOP_HOLD_MARGIN)
 TOP12_STEPS :=
 $(eval $(call eco_stages,TOP12))
 
-# the top's stages read the partition's abstract
-$(TOP12)/results/1_patch.odb: $(ECO_VIEWS)/ofa_port.lef
+# the top's stages read the partition's abstract and timing views
+$(TOP12)/results/1_patch.odb: $(ECO_VIEW_FILES)
 
 $(TOP12_FINAL)_%.spef: $(TOP12_FINAL).odb flow/read_layout.tcl
 	OFA_DB=$< OFA_SDC=constraints/ofa_top/func.sdc OFA_CORNERS=$* OFA_SPEF=$@ \
