@@ -60,3 +60,6 @@ record beside this table.
    "release_1_3", "ofa_top", "spares, clock nets routed again, whole sign-off stopped after slack (all passed, hold down to +3.5)", "+57.5", "0", "+3.5", "", "0", ""
    "release_1_3", "ofa_port", "spares, clock nets keep their wires, whole sign-off in record mode, SIGNOFF PASS", "+92.9", "0", "+9.8", "0", "0", "4254"
    "release_1_3", "ofa_top", "spares, clock nets keep their wires, whole sign-off in record mode, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9504 cells, 54686 macros"
+   "release_1_3", "ofa_port", "spares, release run on the record build, SIGNOFF PASS", "+92.9", "0", "+9.8", "0", "0", "4254"
+   "release_1_3", "both", "make signoff from an empty build: stopped twice at release 1.2's missing view dependencies, then every layout rebuilt identical and the run stopped before sign-off", "", "", "", "", "", ""
+   "release_1_3", "ofa_top", "spares, release run on the record build, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9504 cells, 54686 macros"
