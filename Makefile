@@ -539,7 +539,7 @@ signoff: free-space
 
 RELEASE_1_3_CHECKS := tests-1.3 rtl-order-1.3 port-reset-1.3 crossings-1.3 mutants-1.3 scan-ofa_port_1_3 scan-ofa_top_1_3 \
 	check-ofa_port check-ofa_top check-spares-1.3 check-spares-proof check-vt-1.3 flat-timing-1.3 flat-clocks-1.3 \
-	partition-clocks-1.3 models-check-1.3
+	partition-clocks-1.3 models-check-1.3 models-check-shift-1.3 models-shift-proof-1.3
 
 signoff-levels: handoff sources-ofa_port sources-1.3 signoff/ofa_top.sources.toml signoff/ofa_port_1_3.frozen.toml \
 	  signoff/ofa_top_1_3.frozen.toml

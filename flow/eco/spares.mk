@@ -339,3 +339,31 @@ $(TOP13_VIEWS)/ofa_top_shift_%.lib: $(TOP13_FINAL).odb $(PORT13_VIEWS)/ofa_port_
 SHIFT_VIEWS_1_3 := $(foreach corner,SS TT FF,$(PORT13_VIEWS)/ofa_port_shift_$(corner).lib $(TOP13_VIEWS)/ofa_top_shift_$(corner).lib)
 views-shift-1.3: $(SHIFT_VIEWS_1_3)
 .PHONY: views-shift-1.3
+
+# the shift-mode views against the netlists that they stand for, as models-check-1.3 does in func: the
+# top timed with the partition's shift views against both levels read flat, and the top's shift view as
+# one cell against the top's netlist, each under the top's shift constraints, at SS and FF
+models-check-shift-1.3: $(SHIFT_VIEWS_1_3) $(PORT13_VIEW_FILES) final-ofa_top_1_3
+	$(MAKE) models-check MODELS=$(BUILD)/models/compare_1_3_shift MODELS_PORT_FINAL=$(PORT13_FINAL) \
+	  MODELS_PORT_VIEWS=$(PORT13_VIEWS) MODELS_TOP_FINAL=$(TOP13_FINAL) MODELS_TOP_VIEWS=$(TOP13_VIEWS) \
+	  MODELS_PORT_LIB=ofa_port_shift MODELS_TOP_LIB=ofa_top_shift MODELS_FLAT_SDC=constraints/ofa_top/shift.sdc \
+	  MODELS_TOP_SDC=constraints/ofa_top/shift.sdc MODELS_CELL_CLOCKS=
+.PHONY: models-check-shift-1.3
+
+# the comparison where it must fail: the partition's fast shift view replaced by its slow one, as a view
+# written with both corners loaded would read
+MODELS_SHIFT_PROOF := $(BUILD)/models/shift_proof
+models-shift-proof-1.3: $(SHIFT_VIEWS_1_3) $(PORT13_VIEW_FILES) final-ofa_top_1_3
+	rm -rf $(MODELS_SHIFT_PROOF)
+	mkdir -p $(MODELS_SHIFT_PROOF)/views
+	for file in ofa_port.lef ofa_port_SS.lib ofa_port_FF.lib ofa_port_SS.spef ofa_port_FF.spef ofa_port_shift_SS.lib; do \
+	  ln -s $(PORT13_VIEWS)/$$file $(MODELS_SHIFT_PROOF)/views/$$file; done
+	ln -s $(PORT13_VIEWS)/ofa_port_shift_SS.lib $(MODELS_SHIFT_PROOF)/views/ofa_port_shift_FF.lib
+	if $(MAKE) models-partition MODELS=$(MODELS_SHIFT_PROOF)/compare MODELS_PORT_FINAL=$(PORT13_FINAL) \
+	  MODELS_PORT_VIEWS=$(MODELS_SHIFT_PROOF)/views MODELS_TOP_FINAL=$(TOP13_FINAL) MODELS_PORT_LIB=ofa_port_shift \
+	  MODELS_FLAT_SDC=constraints/ofa_top/shift.sdc MODELS_TOP_SDC=constraints/ofa_top/shift.sdc \
+	  > $(MODELS_SHIFT_PROOF)/compare.log 2>&1; then \
+	  echo "models-shift-proof-1.3: the slow view in the fast one's place passed"; exit 1; fi
+	grep '^fault: FF hold' $(MODELS_SHIFT_PROOF)/compare.log | head -3
+	echo "models-shift-proof-1.3: the comparison fails on the swapped view"
+.PHONY: models-shift-proof-1.3

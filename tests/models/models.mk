@@ -10,6 +10,15 @@ MODELS_TOP_FINAL ?= $(TOP_FINAL)
 MODELS_PORT_VIEWS ?= $(PORT_VIEWS)
 MODELS_TOP_VIEWS ?= $(TOP_VIEWS)
 
+# the mode: the views' names in their folders, the constraints of both levels read flat and of the top,
+# and the clocks of the top's model at its ports; with no such clocks, the top's constraints name ports
+# only and serve the model whole
+MODELS_PORT_LIB ?= ofa_port
+MODELS_TOP_LIB ?= ofa_top
+MODELS_FLAT_SDC ?= tests/flat/flat.sdc
+MODELS_TOP_SDC ?= constraints/ofa_top/func.sdc
+MODELS_CELL_CLOCKS ?= tests/models/top_cell.sdc
+
 # how far a model's worst slack of a clock pair may read below (pessimism) or above (optimism) its
 # netlist's: twice the largest difference at either corner on the first routed levels, rounded up to
 # 5 ps (runs/timing_models.rst); the top's model loses the credit for its clock tree shared by launch
@@ -25,18 +34,24 @@ MODELS_RUN = OFA_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) MODELS_CORNER=$* $(PLACE_RO
 MODELS_SESSION = tests/models/budgets.tcl tests/models/slack.tcl
 
 # constraints without the line that sources the budget procedures
-$(MODELS)/flat.sdc: tests/flat/flat.sdc
+$(MODELS)/flat.sdc: $(MODELS_FLAT_SDC)
 	mkdir -p $(@D)
 	grep -v '^source /opt/signoff/sdc.tcl' $< > $@
 
-$(MODELS)/top.sdc: constraints/ofa_top/func.sdc
+$(MODELS)/top.sdc: $(MODELS_TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^source /opt/signoff/sdc.tcl' $< > $@
 
-# the model's clocks, then the top's own constraints from its case analysis on
-$(MODELS)/cell.sdc: tests/models/top_cell.sdc constraints/ofa_top/func.sdc
+# the model's clocks, then the top's own constraints from its case analysis on; or the top's constraints
+# whole
+ifneq ($(MODELS_CELL_CLOCKS),)
+MODELS_CELL_TEXT = { cat $(MODELS_CELL_CLOCKS); sed -n '/^set_case_analysis/,$$p' $(MODELS_TOP_SDC); }
+else
+MODELS_CELL_TEXT = grep -v '^source /opt/signoff/sdc.tcl' $(MODELS_TOP_SDC)
+endif
+$(MODELS)/cell.sdc: $(MODELS_CELL_CLOCKS) $(MODELS_TOP_SDC)
 	mkdir -p $(@D)
-	{ cat tests/models/top_cell.sdc; sed -n '/^set_case_analysis/,$$p' constraints/ofa_top/func.sdc; } > $@
+	$(MODELS_CELL_TEXT) > $@
 	grep -q set_output_delay $@
 
 # both levels flat
@@ -49,19 +64,19 @@ $(MODELS)/flat_%.txt: $(MODELS_TOP_FINAL).v $(MODELS_TOP_FINAL)_%.spef $(MODELS_
 	$(MODELS_RUN) tests/models/flat.tcl > $(MODELS)/flat_$*.log 2>&1
 
 # the top's netlist with the partition's views, across the levels and at the top's ports
-$(MODELS)/views_%.txt $(MODELS)/netlist_%.txt: $(MODELS_TOP_FINAL).v $(MODELS_TOP_FINAL)_%.spef $(MODELS_PORT_VIEWS)/ofa_port_%.lib $(MODELS)/top.sdc \
+$(MODELS)/views_%.txt $(MODELS)/netlist_%.txt: $(MODELS_TOP_FINAL).v $(MODELS_TOP_FINAL)_%.spef $(MODELS_PORT_VIEWS)/$(MODELS_PORT_LIB)_%.lib $(MODELS)/top.sdc \
 	  tests/models/top.tcl $(MODELS_SESSION)
 	rm -f $(MODELS)/views_$*.txt $(MODELS)/netlist_$*.txt
-	MODELS_LEFS='$(LEFS) $(MODELS_PORT_VIEWS)/ofa_port.lef' MODELS_LIBS='$(call corner_libs,$*) $(MODELS_PORT_VIEWS)/ofa_port_$*.lib' \
+	MODELS_LEFS='$(LEFS) $(MODELS_PORT_VIEWS)/ofa_port.lef' MODELS_LIBS='$(call corner_libs,$*) $(MODELS_PORT_VIEWS)/$(MODELS_PORT_LIB)_$*.lib' \
 	MODELS_NETLIST=$(MODELS_TOP_FINAL).v MODELS_SPEF=$(MODELS_TOP_FINAL)_$*.spef MODELS_SDC=$(MODELS)/top.sdc \
 	MODELS_LEVELS_REPORT=$(MODELS)/views_$*.txt MODELS_PORTS_REPORT=$(MODELS)/netlist_$*.txt \
 	$(MODELS_RUN) tests/models/top.tcl > $(MODELS)/top_$*.log 2>&1
 
 # the top's model as one cell
-$(MODELS)/model_%.txt: $(MODELS_TOP_VIEWS)/ofa_top_%.lib $(MODELS_TOP_VIEWS)/ofa_top.lef $(MODELS_TOP_FINAL).v $(MODELS)/cell.sdc \
+$(MODELS)/model_%.txt: $(MODELS_TOP_VIEWS)/$(MODELS_TOP_LIB)_%.lib $(MODELS_TOP_VIEWS)/ofa_top.lef $(MODELS_TOP_FINAL).v $(MODELS)/cell.sdc \
 	  tests/models/cell.tcl $(MODELS_SESSION)
 	rm -f $@
-	MODELS_LEFS='$(LEFS) $(MODELS_TOP_VIEWS)/ofa_top.lef' MODELS_LIBS='$(call corner_libs,$*) $(MODELS_TOP_VIEWS)/ofa_top_$*.lib' \
+	MODELS_LEFS='$(LEFS) $(MODELS_TOP_VIEWS)/ofa_top.lef' MODELS_LIBS='$(call corner_libs,$*) $(MODELS_TOP_VIEWS)/$(MODELS_TOP_LIB)_$*.lib' \
 	MODELS_NETLIST=$(MODELS_TOP_FINAL).v MODELS_WRAPPER=$(MODELS)/ofa_top_cell_$*.v MODELS_SDC=$(MODELS)/cell.sdc \
 	MODELS_PORTS_REPORT=$@ $(MODELS_RUN) tests/models/cell.tcl > $(MODELS)/model_$*.log 2>&1
 
