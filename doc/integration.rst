@@ -1059,10 +1059,18 @@ Timing models with the forwarded clocks).
        with the generated clocks on the forwarded ports taken off, so that
        each forwarded clock is a combinational arc from ``clk_core``. The
        writer leaves out the shift SDC's exceptions with ``-through`` or
-       ``-to``, which makes the views tighter than the netlist. They were not
-       compared with the netlists, so shift timing at the chip is still judged
-       on the netlists, the SPEF and the ``shift`` SDC, and the views serve
-       the chip's own first estimates.
+       ``-to``, which makes the views tighter than the netlist where one
+       applies. ``make models-check-shift-1.3`` compares them with the
+       netlists as the functional views are compared, at SS and FF under the
+       top's ``shift`` SDC. On release 1.3's layouts the partition's shift
+       views read -1.7 to +1.5 ps off both levels read flat, and the top's
+       shift view -0.7 to +0.2 ps off its netlist at its ports, with
+       ``rst_n`` judged on the netlist alone (run record Release 1.3). No
+       compared pair runs between CLK_CORE and CLK_RING across a level's
+       edge, so the views' handling of the SDC's exceptions between those
+       clocks is not covered. ``make models-shift-proof-1.3`` shows the
+       comparison failing on a partition whose fast shift view is its slow
+       one.
    * - TT
      - The TT views are written but not compared.
 
