@@ -141,6 +141,29 @@ The farthest register from a spare of any type is 16.0 um in the partition
 (reach 18 um) and 23.3 um at the top (25 um), and 97.1 um where no group fits
 (100 um).
 
+``make models-check-shift-1.3`` compares the shift-mode views of the hand-off
+with the netlists they stand for, as ``make models-check-1.3`` does for the
+functional views: the top's netlist timed with the partition's shift views
+against both levels read flat, and the top's shift view as one cell against the
+top's netlist at its ports, at SS and FF under the top's ``shift`` SDC, with
+the functional comparison's tolerances. ``make models-shift-proof-1.3`` puts
+the partition's slow shift view in place of its fast one, as a view written
+with both corners loaded would read, and requires the comparison to fail. On
+the clean build at commit 2880f7c::
+
+   model slack from -1.7 to +1.5 ps off the netlist's, allowed from -5.0 to +10.0 ps
+   partition views against flat: pass
+   model slack from -0.7 to +0.2 ps off the netlist's, allowed from -85.0 to +10.0 ps
+   top model against its netlist: pass
+   fault: FF hold CLK_CORE -> CLK_CORE (port -> u_port0) differs by -35.4 ps
+   models-shift-proof-1.3: the comparison fails on the swapped view
+
+The proof failed 28 pairs, every FF hold pair across a partition's edge among
+them. As in the functional comparison, ``rst_n`` is judged on the netlist
+alone, the port budgets count from the clock at the block's pins, and the TT
+views are not compared. No compared pair runs between CLK_CORE and CLK_RING
+across a level's edge.
+
 Bench
 -----
 
@@ -175,16 +198,51 @@ The release runs on the same build gave::
    signoff run signoff/ofa_top_1_3.toml --release
    SIGNOFF PASS ofa_top_1_3: 32 passed; not applicable: antenna, rebuilt
 
-``make signoff`` in a fresh clone with an empty build folder stopped twice at
-release 1.2's top stages, whose first stage and repair read the partition's
-abstract and timing views without naming them as inputs. The hand-off of
-release 1.2 had built those views first, and the hand-off of release 1.3 no
-longer does. Commits ed3740e and 8e7db6f name them, and the run, resumed in the
-same build at 8e7db6f, rebuilt every layout. Its DEF files of both levels of
-releases 1.2 and 1.3 and the top's netlist were identical, byte for byte, to
-those of the build that was signed off. It was stopped as its first sign-off
-run began, so that the top's release run could have the machine, and its
-sign-off and project checks did not run.
+``make signoff`` in a fresh clone with an empty build folder first stopped
+twice at release 1.2's top stages, whose first stage and repair read the
+partition's abstract and timing views without naming them as inputs. The
+hand-off of release 1.2 had built those views first, and the hand-off of
+release 1.3 no longer does. Commits ed3740e and 8e7db6f name them.
+
+``make signoff THREADS=8`` at commit 84ae27a, in a fresh clone whose build
+folder began empty, then ran to its end in 75 minutes and exited 0. It rebuilt
+every level of releases 1.0.1 to 1.3 from the RTL, ran the sign-off command on
+both levels of release 1.3 and then every project check of release 1.3, and
+every one passed::
+
+   free-space: 94 GB free in .../build, 60 GB needed
+   SIGNOFF PASS ofa_port_1_3: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ofa_top_1_3: 31 passed; not applicable: lock, antenna, rebuilt
+   mutants-1.3: port2_trib_enable_stuck fails resync
+   mutants-1.3: port1_bip_pulse_stuck survives multiframe, as listed
+   ofa_port: check_spares: PASS
+   ofa_top: check_spares: PASS
+   check-spares-proof: both bad inputs fail
+   check_vt: passes
+   partition views against flat: pass
+   top model against its netlist: pass
+
+The figures that the sign-off command gave there equal those of the working
+build to the last digit: at the partition setup +92.89 ps, hold +9.824 ps,
+9.0398 mW; at the top setup +57.476 ps, hold +6.086 ps, 91.582 mW. The project
+scripts read the same utilization (58.79% and 55.92%) and skew over both levels
+(85.1 ps at SS, 50.9 ps at FF). The lock check found no lock of the
+specification's limits beside the clone and was not applicable there; it
+passed in the record and release runs above, made from the project's own
+checkout. The comparison of the shift-mode views, added after that commit
+(section Checks), ran on the same build at commit 2880f7c and passed, as did
+the run that shows it failing.
+
+Release 1.2 keeps its own target. ``make signoff-1.2 THREADS=8`` ran next in the
+same clone and build at commit 2880f7c, on the layouts of release 1.2 that
+``make signoff`` had built on the way, and exited 0 after 64 minutes with every
+project check of release 1.2 passing::
+
+   SIGNOFF PASS ofa_port_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ofa_top_1_2: 31 passed; not applicable: lock, antenna, rebuilt
+
+Its figures are release 1.2's: partition setup +93.77 ps and hold +10.53 ps,
+top setup +57.475 ps and hold +6.086 ps, and the top's power 91.092 mW.
 
 .. list-table:: Release 1.3 against the layouts it starts from
    :header-rows: 1
@@ -276,14 +334,9 @@ by about 1% at each level.
 Not run
 -------
 
-The sign-off command and the project checks have not run on a build made from
-an empty folder by ``make signoff`` at release 1.3: the clean run rebuilt the
-layouts and was stopped before its sign-off runs (section Sign-off). CI passed
-at commit 2729055, before the two dependency fixes, which CI's targets do not
-reach.
 No metal-only ECO was made on the release's own layouts. The review's fixes
 were made on copies of the layout whose group 19 sat on a clock gate's leaf,
-before the clock nets kept their wires, and were not taken through the decks, equivalence or shift mode. The
-shift-mode views were not compared with the netlists. The detour table rests on
-the Liberty tables and a wire model, with its error taken from four routed
-detours only.
+before the clock nets kept their wires, and were not taken through the decks,
+equivalence or shift mode. The detour table rests on the Liberty tables and a
+wire model, with its error taken from four routed detours only. The TT views,
+functional and shift, are written but not compared with the netlists.

@@ -63,3 +63,8 @@ record beside this table.
    "release_1_3", "ofa_port", "spares, release run on the record build, SIGNOFF PASS", "+92.9", "0", "+9.8", "0", "0", "4254"
    "release_1_3", "both", "make signoff from an empty build: stopped twice at release 1.2's missing view dependencies, then every layout rebuilt identical and the run stopped before sign-off", "", "", "", "", "", ""
    "release_1_3", "ofa_top", "spares, release run on the record build, SIGNOFF PASS", "+57.5", "0", "+6.1", "0", "0", "9504 cells, 54686 macros"
+   "release_1_3", "ofa_port", "make signoff from an empty build at 84ae27a, SIGNOFF PASS, every project check passing", "+92.9", "0", "+9.8", "0", "0", "4254"
+   "release_1_3", "ofa_top", "make signoff from an empty build at 84ae27a, SIGNOFF PASS, every project check passing", "+57.5", "0", "+6.1", "0", "0", "9504 cells, 54686 macros"
+   "release_1_3", "both", "shift-mode views against the netlists at 2880f7c on the clean build: pass (-1.7 to +1.5 ps, -0.7 to +0.2 ps), proof fails", "", "", "", "", "", ""
+   "release_1_3", "ofa_port", "release 1.2, make signoff-1.2 on the clean build at 2880f7c, SIGNOFF PASS, every project check passing", "+93.8", "0", "+10.5", "0", "0", "4182"
+   "release_1_3", "ofa_top", "release 1.2, make signoff-1.2 on the clean build at 2880f7c, SIGNOFF PASS, every project check passing", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
