@@ -244,6 +244,20 @@ project check of release 1.2 passing::
 Its figures are release 1.2's: partition setup +93.77 ps and hold +10.53 ps,
 top setup +57.475 ps and hold +6.086 ps, and the top's power 91.092 mW.
 
+``make signoff-1.1.1 THREADS=8`` ran after it in the same build at commit
+2880f7c and exited 2 on its listed miss alone, after 62 minutes. The port
+reset test failed 7 of its 24 runs (check 2, design review R39), and every
+other project check of release 1.1.1 passed, among them the comparison of the
+top's layout with release 1.0.1's::
+
+   SIGNOFF PASS ofa_port_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ofa_top_eco: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+   check_top_unchanged: passes, DEF the same in 2482778 lines, 244 cells and 44 layers of the GDS the same, ofa_port left out
+
+``make signoff-1.0.1`` was not run on this build. CI (``bash .ci/run`` in a
+fresh clone, with an empty HOME) passed at commit a311878 in 1,169 s, on a host
+loaded with the sign-off run of release 1.1.1.
+
 .. list-table:: Release 1.3 against the layouts it starts from
    :header-rows: 1
    :widths: 34 16 16 17 17

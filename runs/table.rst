@@ -68,3 +68,5 @@ record beside this table.
    "release_1_3", "both", "shift-mode views against the netlists at 2880f7c on the clean build: pass (-1.7 to +1.5 ps, -0.7 to +0.2 ps), proof fails", "", "", "", "", "", ""
    "release_1_3", "ofa_port", "release 1.2, make signoff-1.2 on the clean build at 2880f7c, SIGNOFF PASS, every project check passing", "+93.8", "0", "+10.5", "0", "0", "4182"
    "release_1_3", "ofa_top", "release 1.2, make signoff-1.2 on the clean build at 2880f7c, SIGNOFF PASS, every project check passing", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_3", "ofa_port", "release 1.1.1, make signoff-1.1.1 on the clean build at 2880f7c, SIGNOFF PASS, listed miss port-reset-eco alone", "+93.8", "0", "+10.5", "0", "0", "4182"
+   "release_1_3", "ofa_top", "release 1.1.1, make signoff-1.1.1 on the clean build at 2880f7c, SIGNOFF PASS, listed miss port-reset-eco alone", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
