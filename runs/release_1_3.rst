@@ -254,7 +254,14 @@ top's layout with release 1.0.1's::
    SIGNOFF PASS ofa_top_eco: 30 passed; not applicable: lock, frozen, antenna, rebuilt
    check_top_unchanged: passes, DEF the same in 2482778 lines, 244 cells and 44 layers of the GDS the same, ofa_port left out
 
-``make signoff-1.0.1`` was not run on this build. CI (``bash .ci/run`` in a
+``make signoff-1.0.1 THREADS=8`` ran last in the same build at commit a9e1055
+and also exited 2 on the port reset test alone (7 of 24 runs), after 44
+minutes, with every other project check of release 1.0.1 passing::
+
+   SIGNOFF PASS ofa_port: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS ofa_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+CI (``bash .ci/run`` in a
 fresh clone, with an empty HOME) passed at commit a311878 in 1,169 s, on a host
 loaded with the sign-off run of release 1.1.1.
 

@@ -70,3 +70,4 @@ record beside this table.
    "release_1_3", "ofa_top", "release 1.2, make signoff-1.2 on the clean build at 2880f7c, SIGNOFF PASS, every project check passing", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
    "release_1_3", "ofa_port", "release 1.1.1, make signoff-1.1.1 on the clean build at 2880f7c, SIGNOFF PASS, listed miss port-reset-eco alone", "+93.8", "0", "+10.5", "0", "0", "4182"
    "release_1_3", "ofa_top", "release 1.1.1, make signoff-1.1.1 on the clean build at 2880f7c, SIGNOFF PASS, listed miss port-reset-eco alone", "+57.5", "0", "+6.1", "0", "0", "9381 cells, 54686 macros"
+   "release_1_3", "both", "release 1.0.1, make signoff-1.0.1 on the clean build at a9e1055, SIGNOFF PASS at both levels, listed miss port-reset alone", "", "", "", "", "", ""
