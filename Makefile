@@ -559,7 +559,7 @@ signoff: free-space
 RELEASE_1_4_CHECKS := tests-1.4 rtl-order-1.4 hunt-examples-1.3 hunt-fails-1.3 port-reset-1.4 crossings-1.4 mutants-1.4 \
 	scan-ofa_port_1_4 scan-ofa_top_1_4 check-ofa_port check-ofa_top check-spares-1.4 check-spares-proof-1.4 check-vt-1.4 \
 	flat-timing-1.4 flat-clocks-1.4 partition-clocks-1.4 models-check-1.4 models-check-shift-1.4 models-shift-proof-1.4 \
-	check-top-unchanged-1.4
+	check-top-unchanged-1.4 scan-loss-1.4 scan-loss-proof-1.4
 
 signoff-levels: handoff sources-ofa_port sources-1.4 signoff/ofa_top.sources.toml signoff/ofa_port_1_4.frozen.toml
 	status=0; \

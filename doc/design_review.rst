@@ -903,8 +903,11 @@ leaf's other flops from +18.9 to +16.6 ps; other neighbours moved by less than
        cells observed only through the hunt legs of the muxes were not counted
        in the loss.
      - The text gives the flops' behaviour in shift and lists those cells with
-       the 24 flops and their 44-gate D cones. No fault simulation is run.
-     - by reading
+       the 24 flops and their 44-gate D cones. The structural count that
+       followed finds 46 gates that only the flops observe and 39 whose pins
+       only the flops drive: 580 stuck-at faults, 0.24% of the partition's.
+       No fault simulation is run.
+     - by reading; ``make scan-loss-1.4``
    * - R58
      - low
      - Counts in the plan did not add up: 25 flops named for 24 used, 29 to 33
@@ -913,3 +916,16 @@ leaf's other flops from +18.9 to +16.6 ps; other neighbours moved by less than
      - The counts are corrected from the map and the netlist, and the run
        record Release 1.4 holds the plan and the runs.
      - ``make metal-plan-1.4`` (plan report), run record Release 1.4
+   * - R59
+     - medium
+     - Found by reasoning on the structural count of the scan loss. The
+       integration notes said that release 1.3's scan patterns stand on
+       release 1.4. The muxes of the decode base and of the synchronized
+       flag now select by the used spare flops, which scan can't load, so a
+       release 1.3 pattern can capture another value in the registers behind
+       them, and a good part fails it.
+     - The integration notes ask for the patterns to be generated again on
+       release 1.4's netlist, with the 24 flops as non-scan cells whose
+       outputs are unknown, and give the structural loss. No pattern was
+       generated or applied here.
+     - ``make scan-loss-1.4`` (the cells behind the flops), by reading

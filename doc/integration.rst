@@ -304,9 +304,15 @@ takes release 1.4 with these eight masks.
      - The partition's netlist has the change's nets and 24 flops that moved
        to CLK_D2 leaves. No cell is added.
    * - Scan patterns
-     - The chains are release 1.3's, and the used spare flops stay off them.
-       Patterns of release 1.3 stand, and their coverage loses the cells that
-       the specification lists.
+     - The chains and their lengths are release 1.3's, and the used spare
+       flops stay off them. Release 1.3's patterns do not stand: the hunt's
+       muxes select by those flops, which scan can't load, so a pattern can
+       capture another value in the registers behind them (design review
+       R59). Generate the patterns again on release 1.4's netlist, with the
+       24 flops as non-scan cells whose outputs are unknown. By structure
+       the release loses 580 stuck-at faults, 0.24% of the partition's, and
+       the specification's section Release 1.4 in metal lists the cells; no
+       pattern was generated here.
    * - IR drop and power
      - Not needed by the block's own figures (run record Release 1.4), but a
        chip-level run with the new SPEF confirms them.

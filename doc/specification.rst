@@ -2196,12 +2196,54 @@ stay off the chains, with SE and SI still tied low, so the chains keep release
 1.2's lengths. In scan shift the flops take their D input at every shift edge,
 so a pattern can't load them, and at capture they hold what their D cones made
 of the last shifted state. Scan test therefore loses the faults of the 24
-flops and of the gates that only they observe (their D cones, 44 gates). A
-test that takes the flops as uncontrollable also loses the cells observed only
-through the hunt leg of the muxes (the 13 flips, the pattern bits, the lsb
-select and the good-step gate) and the released expected Cm and flag, observed
-only while a select reads 0. No fault simulation is run, so the loss is given
-as these cells, not as a figure.
+flops, of the gates that only they observe and of the pins that only they
+drive. ``make scan-loss-1.4`` counts these by structure on the routed
+partitions of releases 1.3 and 1.4. A pin is lost if no scan flop (D, SI or
+SE) or output port observes its net without passing through a flop off the
+chains, or if no scan flop or input port controls its net; a pin on a tie net
+and every pin of a flop off the chains are lost too. Idle spares, tie cells
+and the clock nets are left out, and each pin carries two stuck-at faults.
+
+.. list-table:: Stuck-at faults that scan test loses, by structure
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Stuck-at faults counted
+     - 239,476
+     - 240,298
+   * - Faults lost
+     - 424 (0.177%)
+     - 1,004 (0.418%)
+   * - Flops off the chains
+     - 0
+     - 24
+   * - Cells with a pin that nothing observes
+     - 191
+     - 237
+   * - Cells with a pin that nothing controls
+     - 0
+     - 39
+   * - Cells with a pin on a tie net
+     - 21
+     - 21
+
+Release 1.3's losses are the carry outputs of 189 full adders, which drive
+nothing, one inverter's output, one AO22 input and 21 register D inputs tied
+low. The 580 faults that release 1.4 adds, 0.24% of the partition's, are all
+on 109 of the 127 used spares: the 24 flops, 46 gates of their D cones (the
+takes, selects, holds, keeps, entries and decodes of the hunt state), and the
+select pins of the 14 base muxes and of the mux of the synchronized flag, the
+15 inverters that drive them, the four hunt-active inverters, the four holds
+and the pattern XOR.
+No released cell loses a fault by structure. The count is a lower bound: a
+path that exists but can't be sensitized counts as reached. A test that takes
+the flops as uncontrollable therefore also loses the cells observed only
+through the hunt leg of the muxes (the 13 flips, the pattern bits and the lsb
+select) and the released expected Cm and flag, observed only while a select
+reads 0. No fault simulation or ATPG is run.
 
 The change is wires and vias on V1 to M5, the partition's routing layers; M1,
 the cells and fill are release 1.3's. The stage's sign-off configuration has

@@ -222,6 +222,14 @@ passed:
      - all ten hunt runs fail on release 1.3 on the rise of ``CM_SYNC`` (59 to
        64 errors each) and pass on release 1.4; release 1.3's model differs
        from the worked examples in 5 of 5 rows
+   * - ``make scan-loss-1.4`` and its proof (added after that run, on the
+       same build's layouts)
+     - stuck-at faults that scan loses by structure: 424 of 239,476 (0.177%)
+       in release 1.3, 1,004 of 240,298 (0.418%) in release 1.4; every cell
+       that loses faults in release 1.4 and not in 1.3 is a used spare (109
+       of 127), listed in ``runs/ofa_port_1_4_scan_loss.txt``. The proof
+       takes one released scan flop off the chains and the check fails on
+       its cone
 
 Bench
 -----
@@ -335,8 +343,10 @@ not run again from an empty build after the fix.
 Not run
 -------
 
-* No fault simulation or ATPG: the loss of test coverage from the 24 used
-  flops and their cones is given as cells, not as a figure.
+* No fault simulation or ATPG. The loss of test coverage from the 24 used
+  flops and their cones is counted by structure only (``make
+  scan-loss-1.4``), which counts a path that exists but can't be sensitized
+  as reached, and no pattern of release 1.4 was generated.
 * No gate-level simulation with delays: silicon's clock order comes from the
   project's clock model on the RTL, as in earlier releases.
 * The seven hunt runs beyond the three in the sign-off bench run in the

@@ -277,6 +277,38 @@ check-spares-proof-1.4: $(PORT14_FINAL).odb $(PORT13_FINAL).odb $(SPARES_USED_1_
 	echo "check-spares-proof-1.4: both bad inputs fail"
 .PHONY: check-spares-proof-1.4
 
+# the stuck-at faults that scan test loses, by structure, before and after the change; every cell that
+# loses faults in release 1.4 and not in release 1.3 must be a used spare. The proof takes one released
+# scan flop off the chains, found by query in the netlist, and the check must then fail
+SCAN_LOSS_1_4 := $(BUILD)/scan_loss_1_4
+scan_loss = SCAN_LOSS_LEFS='$(LEFS)' SCAN_LOSS_DB=$(1) SCAN_LOSS_LIST=$(2) $(PLACE_ROUTE) -threads $(THREADS) -exit tests/scan/scan_loss.tcl
+
+$(SCAN_LOSS_1_4)/allowed.txt: $(PORT13_FINAL).odb $(SPARES_USED_1_4) tests/scan/scan_loss.tcl
+	mkdir -p $(@D)
+	$(call scan_loss,$(PORT13_FINAL).odb,$(SCAN_LOSS_1_4)/ofa_port_1_3.txt) > $(SCAN_LOSS_1_4)/ofa_port_1_3.log 2>&1
+	grep '^scan_loss' $(SCAN_LOSS_1_4)/ofa_port_1_3.log | sed 's/^/release 1.3: /'
+	{ echo "# cells that lose faults in release 1.3, then the spares that release 1.4 uses"; \
+	  awk '!/^#/ { print $$2 }' $(SCAN_LOSS_1_4)/ofa_port_1_3.txt; cat $(SPARES_USED_1_4); } > $@
+
+scan-loss-1.4: $(PORT14_FINAL).odb $(SCAN_LOSS_1_4)/allowed.txt
+	SCAN_LOSS_ALLOWED=$(SCAN_LOSS_1_4)/allowed.txt $(call scan_loss,$(PORT14_FINAL).odb,$(SCAN_LOSS_1_4)/ofa_port_1_4.txt) \
+	  > $(SCAN_LOSS_1_4)/ofa_port_1_4.log 2>&1; \
+	  status=$$?; grep '^scan_loss' $(SCAN_LOSS_1_4)/ofa_port_1_4.log | sed 's/^/release 1.4: /'; exit $$status
+.PHONY: scan-loss-1.4
+
+scan-loss-proof-1.4: $(PORT14_FINAL).odb $(SCAN_LOSS_1_4)/allowed.txt
+	flop=$$(awk '$$1 ~ /^SDFHx1_ASAP7/ && $$2 !~ /^spare_/ && $$2 !~ /\[/ { sub(/^\\/, "", $$2); print $$2; exit }' $(PORT14_FINAL).v); \
+	if SCAN_LOSS_OFF="$$flop" SCAN_LOSS_ALLOWED=$(SCAN_LOSS_1_4)/allowed.txt \
+	  $(call scan_loss,$(PORT14_FINAL).odb,$(SCAN_LOSS_1_4)/proof.txt) > $(SCAN_LOSS_1_4)/proof.log 2>&1; then \
+	  echo "scan-loss-proof-1.4: $$flop off the chains passed"; exit 1; fi; \
+	grep -m 3 '^scan_loss: FAIL' $(SCAN_LOSS_1_4)/proof.log; \
+	echo "scan-loss-proof-1.4: the check fails with $$flop off the chains"
+.PHONY: scan-loss-proof-1.4
+
+# the list of release 1.4's cells that lose faults, committed with the run record
+runs/ofa_port_1_4_scan_loss.txt: scan-loss-1.4
+	cp $(SCAN_LOSS_1_4)/ofa_port_1_4.txt $@
+
 # scan shift through each level's chains at release 1.2's lengths: the used spare flops stay off them
 SCAN_TOP_1_4 = BUILD=$(BUILD)/tests_1_4/scan_top SCAN_TOP_NETLIST=$(TOP13_FINAL).v SCAN_TOP_PARTITION=$(PORT14_FINAL).v \
 	SCAN_TOP_ARGS="$(call ECO_SCAN_ARGS,port_length) +port_flops=$$(grep '^ *SDFHx[0-9]_ASAP7' $(PORT14_FINAL).v | grep -vc ' spare_g')"
