@@ -293,6 +293,11 @@ the sign-off command stops its frozen check with::
    ERROR frozen       0 of 1 items passed
            error run: frozen.start is the final layout itself
 
+Run again alone at commit a715e54, with the same version of the command
+(1.6d), the check stopped the same way. A start named as release 1.3's
+database in place of its DEF can't serve either: the command's session
+stops on it with "incompatible database schema revision 0.139 > 0.129".
+
 The goals of no cell added, removed, moved or resized and no net rerouted take
 their figures from that check, so they have none. Release 1.1.1 met the same
 refusal and dropped the table; release 1.4's configuration keeps the table
