@@ -709,9 +709,13 @@ stops its frozen check with "frozen.start is the final layout itself", and the
 goals of no cell changed have no figure without that check. These are
 'tool:' rows of ``signoff/pending``, and ``make check-top-unchanged-1.4``
 stands in for them. Every other check of the top passed. ``make signoff``
-from an empty build rebuilt the partition's layout identically and passed its
-sign-off, and exited 2 on prerequisites of the top's release 1.3 files that
-its targets lacked; after their fix the failed checks passed in the same
-clone. The runs and their commits are listed in the README, section Status,
-and the figures before and after in the run record.
+from an empty build first exited 2 on prerequisites of the top's release 1.3
+files that its targets lacked. After their fix it ran to its end at commit
+a715e54 and exited 0: it rebuilt the layouts identically, gave SIGNOFF PASS
+for the partition and SIGNOFF OPEN on the tool rows alone for the top, and
+every project check passed. The scan test of the partition loses 580
+stuck-at faults by structure, 0.24% of its faults, all on used spares, and
+release 1.3's patterns must be generated again (design review R59). The runs
+and their commits are listed in the README, section Status, and the figures
+before and after in the run record.
 

@@ -342,8 +342,25 @@ same clone, at a4cfe9a, the five checks and the top's faults check then gave::
    models-shift-proof-1.4  the comparison fails on the swapped view
    PASS  faults       3 of 3 items passed
 
-The figures equal those of the working build. The whole ``make signoff`` was
-not run again from an empty build after the fix.
+The figures equal those of the working build.
+
+``make signoff THREADS=8`` at commit a715e54, in another fresh clone whose
+build folder began empty, then ran to its end and exited 0 in 85 minutes. It
+rebuilt every level of releases 1.0.1 to 1.4 from the RTL; the partition's
+final DEF and netlist of release 1.4 and the top's DEF came out equal to the
+working build's, byte for byte::
+
+   SIGNOFF PASS ofa_port_1_4: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ofa_top_1_4 (not signed off): 29 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt
+
+The top's faults check passed, 3 of 3, and every project check of the
+release passed, with the figures of the working build: partition setup
++32.9 ps at SS and hold +10.0 ps at FF, power 9.034 mW, IR drop 0.300%; the
+top +57.5 ps and +6.1 ps, 91.56 mW; skew over both levels 99.6 ps at SS. The
+lock check is not applicable in a clone, since no lock of the specification's
+limits sits beside it; it passed in the record runs from the project's
+checkout. In the same clone, pulled to commit 169e806, ``make scan-loss-1.4``
+and its proof, which came after that commit, passed as on the working build.
 
 Not run
 -------

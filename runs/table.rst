@@ -84,3 +84,6 @@ record beside this table.
    "release_1_4", "both", "CI in a fresh clone at 744d8bc, empty HOME: passed in 1,641 s", "", "", "", "", "", ""
    "release_1_4", "ofa_port", "make signoff from an empty build at 9147605, SIGNOFF PASS, layout equal to the working build's", "+32.9", "0", "+10.0", "0", "0", "4254"
    "release_1_4", "ofa_top", "make signoff from an empty build at 9147605, SIGNOFF FAIL (faults: release 1.3's top files not built), exit 2 with five project checks failing on the same cause", "+57.5", "0", "+6.1", "0", "0", "9504 cells, 54686 macros"
+   "release_1_4", "ofa_port", "make signoff from an empty build at a715e54, exit 0 in 85 minutes, SIGNOFF PASS, layout equal to the working build's", "+32.9", "0", "+10.0", "0", "0", "4254"
+   "release_1_4", "ofa_top", "make signoff from an empty build at a715e54, SIGNOFF OPEN (frozen and goals, tool rows), 29 passed, every project check passing", "+57.5", "0", "+6.1", "0", "0", "9504 cells, 54686 macros"
+   "release_1_4", "both", "CI in a fresh clone at 169e806, empty HOME, on a host loaded with make signoff: passed in 1,069 s", "", "", "", "", "", ""
