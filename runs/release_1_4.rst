@@ -361,6 +361,11 @@ lock check is not applicable in a clone, since no lock of the specification's
 limits sits beside it; it passed in the record runs from the project's
 checkout. In the same clone, pulled to commit 169e806, ``make scan-loss-1.4``
 and its proof, which came after that commit, passed as on the working build.
+``make signoff-1.3`` in that clone then exited 0 in 53 minutes, so release
+1.3 keeps its own verdicts after release 1.4's changes to the build::
+
+   SIGNOFF PASS ofa_port_1_3: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ofa_top_1_3: 31 passed; not applicable: lock, antenna, rebuilt
 
 Not run
 -------

@@ -87,3 +87,4 @@ record beside this table.
    "release_1_4", "ofa_port", "make signoff from an empty build at a715e54, exit 0 in 85 minutes, SIGNOFF PASS, layout equal to the working build's", "+32.9", "0", "+10.0", "0", "0", "4254"
    "release_1_4", "ofa_top", "make signoff from an empty build at a715e54, SIGNOFF OPEN (frozen and goals, tool rows), 29 passed, every project check passing", "+57.5", "0", "+6.1", "0", "0", "9504 cells, 54686 macros"
    "release_1_4", "both", "CI in a fresh clone at 169e806, empty HOME, on a host loaded with make signoff: passed in 1,069 s", "", "", "", "", "", ""
+   "release_1_4", "both", "release 1.3, make signoff-1.3 at 169e806 in the clone of release 1.4's clean run, exit 0, SIGNOFF PASS at both levels, every 1.3 check passing", "", "", "", "", "", ""
