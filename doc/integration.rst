@@ -795,7 +795,9 @@ are never reset.
      - Chip action
    * - 1
      - ``test_mode`` and ``scan_en`` low, ``rst_n`` low, ``clk_core`` and
-       ``clk_ring`` running.
+       ``clk_ring`` running. Before the first ``div_sync`` after power-up or
+       after ``shift``, while ``rst_n`` is low, the first load can find a CLK_D4
+       count of 2 and give ``oh{p}_clk`` one low phase of one CLK_CORE cycle.
    * - 2
      - ``div_sync`` high for one CLK_CORE cycle while ``rst_n`` is low, within
        its input budget.

@@ -127,12 +127,12 @@ Ports
      - in
      - 23
      - shift
-     - input 4.0 ns
+     - input 3.0 ns
    * - ``scan_out``
      - out
      - 23
      - shift
-     - output 4.0 ns
+     - output 3.0 ns
 
 An input budget is the time after the rising edge of the port's clock at which
 the signal arrives, with 0 as the hold bound. An output budget is the time
@@ -189,8 +189,11 @@ the table of the specification, section Dividers, gives for each phase. A
 realignment can lengthen one period of ``eg_clk`` by up to 1 ns and one period
 of ``oh{p}_clk`` by up to 3 ns. It never shortens a period or a high or low
 phase while ``div_sync`` keeps to the rules of section `DIV_SYNC`_. One rising
-edge on the old phase may come before the lengthened period. In ``shift`` both
-carry ``clk_core``.
+edge on the old phase may come before the lengthened period. Before the first
+``div_sync`` after power-up or after ``shift``, while ``rst_n`` is low, the
+first load of the dividers (specification, section Dividers) can find a CLK_D4
+count of 2 and give ``oh{p}_clk`` one low phase of one CLK_CORE cycle. In
+``shift`` both carry ``clk_core``.
 
 
 Ingress
@@ -303,8 +306,8 @@ Each word is launched at a rising edge of ``oh{p}_clk`` and held until the next,
 at which the receiver takes it. The first word of a block starts within 64
 CORE cycles (16 ``oh{p}_clk`` cycles) after the ingress flop samples the input
 word that completes the frame's row 4 overhead. Blocks never overlap, and in
-continuous IF at least 223 zero words separate two blocks. Frames received
-while OOF give no block.
+continuous IF at least 223 zero words, less one for each ``div_sync`` pulse
+between them, separate two blocks. Frames received while OOF give no block.
 
 
 DIV_SYNC
@@ -376,7 +379,7 @@ when B15 passes (specification, section Register ring turnaround).
    * - 0x02
      - The port that holds the register is in reset. Nothing is done.
    * - 0x03
-     - Unknown command. Nothing is done.
+     - Unknown command, at any address. Nothing is done.
    * - 0x04
      - Refused, a write to ``TRIB_BASE`` or ``TRIB_SIZE`` of an enabled
        tributary
@@ -388,9 +391,10 @@ before B19 the reply bytes not yet passed are not inserted. The bytes of a cut
 frame are forwarded as received.
 
 While the RING domain is in reset the node drives ``ring_out_frame`` and
-``ring_out_data`` to 0 and forwards nothing. After reset it forwards every byte
-and takes a frame for itself only after it has seen ``ring_in_frame`` low at a
-CLK_RING edge, the last edge in reset included.
+``ring_out_data`` to 0 and forwards nothing. The byte sampled at the last edge
+in reset leaves at the next edge with ``ring_out_frame`` low. After reset it
+forwards every byte and takes a frame for itself only after it has seen
+``ring_in_frame`` low at a CLK_RING edge, the last edge in reset included.
 
 
 Registers
@@ -532,7 +536,8 @@ counts in ``TRIB_LEVEL``.
      - ``STATUS``
      - ro
      - [0] in frame, [1] OOF, [2] LOF, [3] MFAS locked, [4] OMFI locked,
-       [11:8] FAS offset (lane of the first FAS byte)
+       [11:8] FAS offset (lane of the first FAS byte; while OOF, the lane of
+       the last candidate, 0 after reset)
      - 0x00000002
    * - 0x01
      - ``STICKY``
@@ -699,8 +704,12 @@ Where requests meet
      - The loss wins. The JC is dropped and its sticky bits are set as for a
        tributary that is not synchronized.
    * - A loss of OMFI lock and a JC decode on one CLK_D2 edge
-     - The loss wins. The JC is dropped, and its sticky bits are set as they
-       would be without the loss, as in release 1.0.1.
+     - Can't be reached from the ports. A JC is decoded after its frame's
+       OMFI byte has updated the lock, and the framer leaves IF at a frame's
+       second input word, long after the decode of the previous frame's JC
+       (specification, sections Frame alignment and Justification control and
+       Cm). In the demapper the loss wins. The JC is dropped, and its sticky
+       bits are set as they would be without the loss, as in release 1.0.1.
    * - Overlapping rings
      - Not checked. A tributary's writes can overwrite words of another
        tributary, which are then read out as stored. Levels and counters stay

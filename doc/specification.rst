@@ -309,12 +309,15 @@ framer enters IF, when the FAS is found again at the same offset exactly 16,320
 bytes (1,020 valid words) later. Otherwise the search resumes, and a FAS found
 in the word of the failed check becomes the next candidate. In IF the FAS is
 checked once per frame at its expected place, and five consecutive frames with
-any FAS byte wrong return the framer to OOF. ``in_valid`` gaps move nothing.
+any FAS byte wrong return the framer to OOF. The word of the fifth failed check
+in IF is searched in the same way. ``in_valid`` gaps move nothing.
 
 The FAS of a frame is checked at the frame's second input word, the one after
 the word that holds the first FAS byte. The in-frame state therefore changes at
 that word, where each frame received in IF gives its ``st_frame`` pulse and a
-change from IF to OOF gives the ``st_oof`` pulse.
+change from IF to OOF gives the ``st_oof`` pulse. The frame whose check
+confirms IF is received in IF, and the frame whose check returns the framer to
+OOF is not.
 
 LOF is declared when the framer has been OOF without a break for
 ``LOF_TIME`` x 1,024 CORE cycles, and cleared after IF has held as long. The
@@ -360,7 +363,9 @@ received in IF.
 
 MFAS is locked when two consecutive frames carry the values ``n`` and ``n+1``
 (mod 256). Lock is lost when the received value differs from the predicted one
-in two consecutive frames, and acquisition then starts again.
+in two consecutive frames, and acquisition then starts again. The frame in
+which lock is lost counts as the first of the next pair. MFAS and OMFI lock are
+lost when the framer leaves IF.
 
 OMFI follows the same rule with modulus 80. While it is locked the predicted
 value is used. The multiframe of 80 frames begins with the frame whose
@@ -373,7 +378,9 @@ slot ``s`` (ITU-T G.709, clause 19.4.1.4). Its bit 1 (the MSB) marks the slot as
 allocated and bits 2 to 8 carry the tributary port number. The design names
 tributary port ``t+1`` as tributary ``t``, so the expected MSI is
 ``{allocated, 3'b000, trib[3:0]}`` from the active table, and 0x00 for an
-unallocated slot. PT and MSI are compared only while MFAS is locked.
+unallocated slot. PT and MSI are compared only while MFAS is locked, counted
+after the frame's own MFAS byte, so the frame that gains lock is compared and
+the frame that loses it is not.
 
 
 Justification control and Cm
@@ -392,16 +399,19 @@ then JC2, MSB first, multiplied by ``x^8`` (initial value 0, ITU-T G.709,
 Annex D, clause D.3). For Cm = 15,200 with II and DI clear, JC1 to JC3 are
 ED 80 97, and for Cm = 7,600 they are 76 C0 CD.
 
-A tributary's JC is taken only from the overhead of its highest-numbered slot
-in the active table (the last allocated slot, ITU-T G.709, clause 19.3.7), and
-only while OMFI is locked. The demapper keeps for each tributary ``cm_next``,
-the Cm decoded from the last JC, and a synchronized flag, which ``CM_SYNC``
-(bit 15 of the register ``CM[t]``) shows. The tributary loses its synchronization, which clears both, while OMFI
-is not locked, while ``TRIB_ENABLE[t]`` is clear, and at a multiframe start at
-which the copy of the multiplex table changes its slot set (section
-`Multiplex table`_). A tributary that is not synchronized therefore has
-``cm_next`` 0. The Cm decoded in multiframe ``i-1`` applies to multiframe
-``i``, and a Cm above 15,200 is used as 15,200.
+A tributary's JC is taken only from the overhead of its highest-numbered slot in
+the active table (the last allocated slot, ITU-T G.709, clause 19.3.7), and only
+while OMFI is locked. OMFI lock counts after the frame's own OMFI byte, so the
+JC of the frame that gains lock is taken, and the JC of the frame that loses it
+is not and sets no sticky bit. The demapper keeps for each tributary
+``cm_next``, the Cm decoded from the last JC, and a synchronized flag, which
+``CM_SYNC`` (bit 15 of the register ``CM[t]``) shows. The tributary loses its
+synchronization, which clears both, while OMFI is not locked, while
+``TRIB_ENABLE[t]`` is clear, and at a multiframe start at which the copy of the
+multiplex table changes its slot set (section `Multiplex table`_). A tributary
+that is not synchronized therefore has ``cm_next`` 0. The Cm decoded in
+multiframe ``i-1`` applies to multiframe ``i``, and a Cm above 15,200 is used as
+15,200.
 
 A mapper signals a Cm that does not change, or changes by more than two, as a
 plain value with ``II = DI``. It signals a step of one or two by sending the Cm
@@ -844,10 +854,13 @@ when a count of ``P-1`` wraps at the first edge decided by the new reference.
 
 ``load`` is a hard load of count 0. It sets the count and the reference to 0 at
 the edge that samples it, so the clock rises there, and it makes a divider known
-in a four-state simulation. A load that finds a CLK_D4 count of 2 would shorten the
-low phase to one CORE cycle and give a rising edge without ``d4_enable``, so a
-load is sent only to an aligned divider, while the block's logic on that
-divider's clocks is in reset. A load never shortens a CLK_D2 period.
+in a four-state simulation. A load that finds a CLK_D4 count of 2 shortens the
+low phase to one CORE cycle and gives a rising edge without ``d4_enable``, so
+from the first ``div_sync`` on a load is sent only to an aligned divider, while
+the block's logic on that divider's clocks is in reset. Before the first
+``div_sync`` after power-up or after ``shift``, while ``rst_n`` is low, the
+first load can find a CLK_D4 count of 2 and give ``oh{p}_clk`` one low phase of
+one CLK_CORE cycle. A load never shortens a CLK_D2 period.
 
 ``ofa_sync_distribution`` registers ``div_sync`` at the pin and keeps a
 free-running 2-bit phase counter that only the registered ``div_sync``
